@@ -1,0 +1,628 @@
+Trumpeter-BPU interface
+=======================
+
+This is what the block shows at its ports and in its configuration registers.
+It is written to verify from: every field, handshake, reset and ordering rule
+that a testbench needs is given here once. Addresses are 48-bit virtual byte
+addresses. A fetch block is one aligned 64-byte line (line address
+``addr[47:6]``, 42 bits) of sixteen 4-byte instruction slots (``addr[5:2]``).
+A 46-bit instruction address means ``addr[47:2]``.
+
+Ports
+-----
+
+Every output leaves from a flop and every input lands in a flop after at most a
+short cone, so no path runs from an input port to an output port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 6 8 52
+
+   * - edge
+     - port
+     - dir
+     - width
+     - meaning
+   * - north
+     - ``clk``
+     - in
+     - 1
+     - core clock, 1.111 ns
+   * - north
+     - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asserted asynchronously
+   * - north
+     - ``ring_clk``
+     - in
+     - 1
+     - configuration ring clock, 10 ns, asynchronous to ``clk``
+   * - north
+     - ``ring_rst_n``
+     - in
+     - 1
+     - ring reset, active low, asserted asynchronously
+   * - east
+     - ``fetch_q_valid``
+     - out
+     - 1
+     - queue output holds an entry
+   * - east
+     - ``fetch_q_ready``
+     - in
+     - 1
+     - fetch takes the entry in this cycle
+   * - east
+     - ``fetch_q_data``
+     - out
+     - 112
+     - queue entry, see `Queue entry`_
+   * - east
+     - ``fetch_fill_valid``
+     - in
+     - 1
+     - predecode fill beat offered
+   * - east
+     - ``fetch_fill_ready``
+     - out
+     - 1
+     - the block takes the beat in this cycle
+   * - east
+     - ``fetch_fill_data``
+     - in
+     - 96
+     - fill beat, see `Fill beat`_
+   * - east
+     - ``fetch_probe_valid``
+     - out
+     - 1
+     - tag probe offered
+   * - east
+     - ``fetch_probe_ready``
+     - in
+     - 1
+     - fetch takes the probe in this cycle
+   * - east
+     - ``fetch_probe_addr``
+     - out
+     - 42
+     - line address to probe
+   * - east
+     - ``fetch_probe_resp_valid``
+     - in
+     - 1
+     - probe reply, one cycle, in probe order
+   * - east
+     - ``fetch_probe_hit``
+     - in
+     - 1
+     - the probed line is in the instruction cache
+   * - south
+     - ``be_redirect_valid``
+     - in
+     - 1
+     - redirect, taken in every cycle from the end of reset (no ready)
+   * - south
+     - ``be_redirect_data``
+     - in
+     - 64
+     - see `Redirect`_
+   * - south
+     - ``be_train_valid``
+     - in
+     - 1
+     - resolved branch offered
+   * - south
+     - ``be_train_ready``
+     - out
+     - 1
+     - the block takes the training record in this cycle
+   * - south
+     - ``be_train_data``
+     - in
+     - 128
+     - see `Training record`_
+   * - west
+     - ``l2_pf_valid``
+     - out
+     - 1
+     - prefetch request in this cycle, consumes one credit
+   * - west
+     - ``l2_pf_req``
+     - out
+     - 48
+     - see `L2 prefetch request`_
+   * - west
+     - ``l2_pf_credit``
+     - in
+     - 1
+     - one credit returned in each cycle that it is high
+   * - north
+     - ``ring_in``
+     - in
+     - 8
+     - configuration ring byte, on ``ring_clk``
+   * - north
+     - ``ring_out``
+     - out
+     - 8
+     - configuration ring byte, on ``ring_clk``
+   * - north
+     - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - north
+     - ``scan_mode``
+     - in
+     - 1
+     - test mode; bypasses the reset synchronizers
+   * - north
+     - ``scan_in``
+     - in
+     - 20
+     - scan chain inputs (chain 19 holds the ring domain)
+   * - north
+     - ``scan_out``
+     - out
+     - 20
+     - scan chain outputs, low while ``scan_en`` is low
+
+In functional use ``scan_en`` and ``scan_mode`` are held low.
+
+Handshakes
+----------
+
+``fetch_q``, ``fetch_fill``, ``fetch_probe`` and ``be_train`` are valid/ready
+links: a transfer happens at a rising edge of ``clk`` at which both valid and
+ready are high. Once an output valid is high it stays high, with its data
+unchanged, until the transfer. Ready may change freely. The block never
+depends on an input ready to raise an output valid.
+
+``be_redirect_valid`` has no ready. A redirect is taken at every rising edge
+at which it is high, from the end of the core reset on.
+
+``fetch_probe_resp_valid`` has no ready. Fetch returns exactly one reply for
+each probe, in probe order, at least one cycle after the probe's transfer.
+The block has at most eight probes outstanding.
+
+``l2_pf_valid`` is a one-cycle request. The L2 has room for a request only
+when the block holds a credit. ``l2_pf_credit`` returns one credit in each
+cycle in which it is high, and can be high in the same cycle as a request.
+
+Queue entry
+-----------
+
+``fetch_q_data`` carries one predicted fetch block with the checkpoint that the
+back end returns in the redirect and in training.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - bits
+     - field
+     - meaning
+   * - [41:0]
+     - ``line``
+     - line address of the block
+   * - [45:42]
+     - ``start_slot``
+     - first slot to deliver (the entry point)
+   * - [49:46]
+     - ``end_slot``
+     - slot of the predicted taken branch, else 15
+   * - [50]
+     - ``taken``
+     - the block ends in a predicted taken branch
+   * - [53:51]
+     - ``taken_type``
+     - type of that branch (`Branch types`_), 0 when not taken
+   * - [54]
+     - ``miss``
+     - L2 miss: fetch fetches and predecodes the block, returns its fill and
+       delivers none of its instructions
+   * - [57:55]
+     - ``epoch``
+     - number of redirects taken since the core reset, modulo 8
+   * - [61:58]
+     - ``ras_ptr``
+     - return-stack pointer at the start of the block
+   * - [75:62]
+     - ``history``
+     - global history at the start of the block (14 bits)
+   * - [76+8k+7 : 76+8k]
+     - ``way[k]``, k = 0..3
+     - for L1 way k: bit 0 ``hit`` (the way holds a branch of this block at
+       or after ``start_slot``), bits 2:1 ``slot[3:2]`` of that branch
+       (``slot[1:0]`` is k), bits 5:3 its type, bits 7:6 the counter value
+       read from counter bank k
+   * - [109:108]
+     - ``source``
+     - 0 L1 hit, 1 L2 hit, 2 L2 miss, 3 no lookup (predictor disabled, or L1
+       and L2 hold nothing for the line and no fill is awaited)
+   * - [110]
+     - ``first``
+     - first block after a redirect
+   * - [111]
+     - ``refill``
+     - first block predicted after the fill of a ``miss`` entry
+
+The next block's address is the next entry's ``line`` and ``start_slot``. A
+block without a taken branch is followed by ``line + 1`` at slot 0.
+
+Fetch keeps its own count of redirects modulo 8 (it sees ``be_redirect_valid``
+too, since the back end flushes it in the same cycle). It takes and discards
+every entry whose ``epoch`` differs from its count. The block never withdraws
+``fetch_q_valid``: the entry that waits in the output register when a
+redirect is taken stays there until fetch takes it. Every other entry queued
+before the redirect is dropped, and no entry of an older epoch is presented
+after that one.
+
+A ``miss`` entry ends the predicted stream. The block predicts nothing more
+until the fill of that block arrives (with the entry's ``epoch`` and
+``line``), or a redirect. After the fill the block predicts the same block
+again, from the entry's ``start_slot``, and queues it with ``refill`` set;
+fetch delivers that entry's instructions.
+
+Fill beat
+---------
+
+``fetch_fill_data`` carries one branch of a block that fetch predecoded for a
+``miss`` entry. A block's beats are sent in slot order and end with a beat
+that has ``last`` set. A block without branches is sent as a single beat of
+type 0 with ``last`` set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - bits
+     - field
+     - meaning
+   * - [41:0]
+     - ``line``
+     - line address of the block
+   * - [45:42]
+     - ``slot``
+     - slot of the branch
+   * - [48:46]
+     - ``type``
+     - branch type, 0 for the beat of a block without branches
+   * - [91:49]
+     - ``target``
+     - target address bits [44:2]; bits [47:45] are the branch's own
+   * - [92]
+     - ``last``
+     - last beat of the block
+   * - [95:93]
+     - ``epoch``
+     - the ``epoch`` of the ``miss`` entry
+
+The block takes every fill beat into its fill buffer (8 beats). It lowers
+``fetch_fill_ready`` while the buffer is full and during reset and
+initialization. Each beat is written to the L1 BTB way ``slot[1:0]`` and the
+L2 BTB way ``slot[2:0]`` of the block's sets, also when it is stale. A fill
+restarts prediction only when its ``line`` and ``epoch`` match the ``miss``
+entry that the predictor waits for, and only after its last beat is written.
+
+Redirect
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - bits
+     - field
+     - meaning
+   * - [45:0]
+     - ``target``
+     - the new fetch address bits [47:2]
+   * - [59:46]
+     - ``history``
+     - global history to continue from (the back end shifts the resolved
+       direction of a conditional branch into the entry's ``history``)
+   * - [63:60]
+     - ``ras_ptr``
+     - return-stack pointer to continue from (the entry's ``ras_ptr``, plus 1
+       after a call, minus 1 after a return, modulo 16)
+
+The redirect is registered at the south edge and used one cycle later. It
+advances the epoch, drops every queue entry that is not yet in the output
+register, ends any wait for an L2 result or a fill, and drops the replies of
+every outstanding probe. The return stack is repaired by its pointer alone;
+its entries keep their contents. After every core reset the predictor is idle
+until a redirect gives the start address, so the back end sends one after
+each reset. A redirect taken during initialization is held, and the last one
+taken is applied when initialization ends.
+
+Training record
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - bits
+     - field
+     - meaning
+   * - [45:0]
+     - ``pc``
+     - branch address bits [47:2]
+   * - [91:46]
+     - ``target``
+     - resolved target bits [47:2]
+   * - [94:92]
+     - ``type``
+     - branch type
+   * - [95]
+     - ``taken``
+     - resolved direction
+   * - [109:96]
+     - ``history``
+     - the block entry's ``history``
+   * - [111:110]
+     - ``counter``
+     - the entry's counter value for way ``pc[3:2]`` (the slot's low bits)
+   * - [112]
+     - ``hit``
+     - the entry's ``way[pc[3:2]].hit`` with a matching slot
+   * - [113]
+     - ``mispredict``
+     - direction or target was mispredicted
+   * - [127:114]
+     - reserved
+     - zero; not read
+
+Training records go into the update queue (8 entries). ``be_train_ready`` is
+low while the queue is full and during reset and initialization. A record
+changes the predictor as follows, in queue order.
+
+* Conditional branch with ``hit`` set: the counter in bank ``pc[3:2]`` at the
+  index of `Direction counters`_ moves one step toward ``taken``, saturating.
+  When ``counter`` is already saturated in that direction nothing is written.
+* Any branch with ``mispredict`` set and ``taken`` set, and either ``hit``
+  clear or a type other than conditional: the branch is written to the L1 and
+  L2 BTBs as a fill beat would write it (with the target's bits [44:2]).
+* Anything else changes nothing.
+
+Branch types
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - type
+     - predicted
+   * - 0
+     - none (marks a block without branches)
+     - never
+   * - 1
+     - conditional
+     - taken when the counter is 2 or 3
+   * - 2
+     - jump (direct or indirect)
+     - always taken, to the stored target
+   * - 3
+     - call
+     - always taken, to the stored target; pushes the return address
+   * - 4
+     - return
+     - always taken, to the top of the return stack, which it pops
+   * - 5 to 7
+     - reserved
+     - treated as 0
+
+Prediction
+----------
+
+A lookup of a block reads the four L1 BTB ways and the four counter banks.
+An L1 BTB entry is valid, holds the 13-bit tag ``line[20:8]`` and describes one branch
+(slot, type and target bits [44:2]); its set is ``line[7:0]``. Way k hits when
+its entry is valid and its tag matches. The block is an L1 hit when any way
+hits. Of the hitting ways whose branch has a slot at or after ``start_slot``,
+the one with the lowest slot that is predicted taken ends the block. A taken
+block is followed by its target (``{pc[47:45], target[44:2]}``, or the top of
+the return stack for a return), else by ``line + 1`` at slot 0. A call pushes
+the address of the slot after the call, a return pops.
+
+Global history is 14 bits. It shifts in the predicted direction after each
+block whose hitting ways hold a conditional branch at or after
+``start_slot``: 1 when the block ends in a taken conditional branch, else 0.
+Blocks ending in another taken type, and blocks without a conditional branch,
+leave it unchanged.
+
+Direction counters
+~~~~~~~~~~~~~~~~~~
+
+Each counter bank holds 8,192 two-bit counters as 256 rows of 32. The index of
+a block is ``line[12:0] XOR {history[12:0]}``, whose bits [12:5] select the
+row and [4:0] the counter. All four banks use the same index; bank k serves L1
+way k. After initialization every counter is 1 (weakly not taken).
+
+L2 BTB
+~~~~~~
+
+An L1 miss looks the block up in the L2 BTB: eight ways of 512 sets
+(``line[8:0]``) with the 13-bit tag ``line[21:9]`` and the same entry layout. Its
+result is written to the queue at most 6 cycles after the cycle in which the
+L1 lookup missed, with ``source`` 1, and predicted as an L1 hit would be, with
+the counter values read in the missed lookup. L1 way k is refilled from L2
+way k if that hits, else from L2 way k+4; ways without an L2 hit are left as
+they are. When the L2 misses too, a ``miss`` entry is queued and runahead
+stops until the fill.
+
+A block without branches is stored as an entry of type 0 in L1 way 0 and L2
+way 0, so that it hits next time.
+
+Prefetch
+--------
+
+The scanner probes the queue's entries in queue order, each once, while the
+entry is no more than ``RUNAHEAD`` entries ahead of the entry that fetch takes
+next. Entries that fetch takes before they are probed are not probed. Probes
+stop while ``CONTROL.prefetch`` is 0. A reply with ``fetch_probe_hit`` low for
+a probe of the current epoch asks the L2 for the line, unless the line is
+among the 32 lines most recently requested (the recent-request filter). A
+request consumes a credit and is written into the filter, replacing the
+oldest line. At most four missed lines wait for a credit; a miss that finds
+that queue full is dropped, since a prefetch is only a hint. Replies to
+probes made before a redirect are dropped.
+
+L2 prefetch request
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - bits
+     - field
+     - meaning
+   * - [41:0]
+     - ``line``
+     - line address to prefetch
+   * - [47:42]
+     - ``sequence``
+     - request number since the core reset, modulo 64
+
+Credits start at ``L2_CREDITS`` when the core reset ends. The L2 side of the
+link is reset with ``rst_n``: it returns no credit for a request made before
+the reset. A change of ``L2_CREDITS`` adds the difference to the credits held
+(the count can fall below zero, and no request leaves until it is above zero
+again); the counter is never reloaded.
+
+Configuration ring
+------------------
+
+The ring carries one byte per ``ring_clk`` cycle. Each block forwards every
+byte one cycle later. Byte 0x00 is idle. A frame is three consecutive bytes:
+a header (bit 7 set, bit 6 write, bits 5:0 register address), a hop count and
+a data byte. A block whose incoming hop count is zero owns the frame: it
+writes the data byte into the register, or for a read replaces the data byte
+with the register's value. Every block forwards the hop count less one.
+Writes to read-only or unknown addresses are ignored; reads of unknown
+addresses return 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - address
+     - register
+     - reset
+     - fields
+   * - 0x00
+     - ``CONTROL``
+     - 0x03
+     - bit 0 ``predict`` (0 queues blocks sequentially without lookups),
+       bit 1 ``prefetch``; other bits read 0
+   * - 0x01
+     - ``RUNAHEAD``
+     - 0x08
+     - bits 4:0, how many entries the scanner may run ahead of fetch (0 acts
+       as 1); other bits read 0
+   * - 0x02
+     - ``L2_CREDITS``
+     - 0x04
+     - bits 3:0, the L2's request buffer size; other bits read 0
+   * - 0x10, 0x11
+     - ``HIT_COUNT``
+     - 0
+     - blocks queued from an L1 hit, low byte first (16 bits, wraps)
+   * - 0x12, 0x13
+     - ``MISS_COUNT``
+     - 0
+     - ``miss`` entries queued
+   * - 0x14, 0x15
+     - ``FILL_COUNT``
+     - 0
+     - fill beats taken with ``last`` set
+   * - 0x16, 0x17
+     - ``REDIRECT_COUNT``
+     - 0
+     - redirects taken
+
+The configuration registers live in the ring domain. The core copies them
+through a request and acknowledge handshake behind two-flop synchronizers, so
+a write reaches the core within 16 ``clk`` cycles after the ``ring_clk``
+edge that takes the data byte, plus three ``ring_clk`` cycles. The status
+counters count in the core domain and are copied to the ring domain the same
+way; a read returns a snapshot at most 12 ``ring_clk`` cycles old. The four
+counters are cleared by the core reset.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - reset
+     - effect and timing
+   * - ``rst_n``
+     - Clears every core-domain flop, the queue, the return stack, the update
+       queue, the fill buffer, the filter, credits and status counters. The
+       ring's registers keep their values and the core reloads its copy when
+       the reset ends. Minimum low time: 8 ``clk`` cycles. The reset ends at
+       the third rising edge of ``clk`` after ``rst_n`` rises (edge R): from
+       R on, redirects are taken. The initialization sweep then writes all 256
+       rows of the 16 SRAMs (256 cycles); ``fetch_fill_ready`` and
+       ``be_train_ready`` stay low until it ends, and the predictor starts at
+       the last redirect taken.
+   * - ``ring_rst_n``
+     - Returns the ring registers to their reset values and the ring to idle.
+       The core takes the defaults through the normal handshake. Minimum low
+       time: 4 ``ring_clk`` cycles. The reset ends at the third rising edge of
+       ``ring_clk`` after ``ring_rst_n`` rises; bytes are read from that edge
+       on. ``ring_out`` is 0 during the reset.
+
+Each reset acts alone: a core reset during a ring frame leaves the frame to
+complete in the ring domain, and a ring reset during core traffic changes only
+the configuration, as a write of the reset values would. Both resets are
+asserted asynchronously and released through their own synchronizer.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - requests in one cycle
+     - outcome
+   * - lookup and fill write on one L1 or L2 set
+     - the lookup reads the old entry (macros read before write); the fill
+       is seen by the next lookup of the set
+   * - lookup and update of one counter row
+     - the lookup reads the old row; the update's read-modify-write is not
+       split by another write of that row
+   * - two fills or a fill and a training write on one L2 row
+     - each is a read-modify-write, done one after the other in queue order
+   * - queue write and read of one entry
+     - cannot happen: an entry is written only after fetch has taken it and
+       its probe reply has returned
+   * - filter insert and lookup of one line
+     - the lookup sees the inserted line in the next cycle; two misses of one
+       line that wait together send one request
+   * - redirect and a fill, L2 result or training in one cycle
+     - the redirect wins the restart: the fill and the L2 result are written
+       to the BTBs and restart nothing; training goes on as usual
+   * - credit return and request in one cycle
+     - both count: the credits held change by the return minus the request
+   * - return-stack push at full
+     - overwrites the oldest entry (the stack is circular)
+   * - return-stack pop at empty
+     - returns the entry under the pointer, whatever it holds
+   * - update queue full
+     - ``be_train_ready`` is low; updates then take one lookup cycle in two
+       until the queue is half full
+   * - fill buffer full
+     - ``fetch_fill_ready`` is low; fills then take lookup cycles until the
+       buffer has room
+   * - ring write during a core reset
+     - the ring register changes; the core takes its value when the reset
+       ends
