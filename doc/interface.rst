@@ -260,9 +260,14 @@ redirect is taken stays there until fetch takes it. Every other entry queued
 before the redirect is dropped, and no entry of an older epoch is presented
 after that one.
 
-A ``miss`` entry ends the predicted stream. The block predicts nothing more
+A ``miss`` entry has ``taken`` 0, ``end_slot`` 15, every ``way[k].hit`` 0
+and the counter values read in the missed lookup. It ends the predicted
+stream. The block predicts nothing more
 until the fill of that block arrives (with the entry's ``epoch`` and
-``line``), or a redirect. After the fill the block predicts the same block
+``line``), or a redirect. The epoch has three bits, so fetch must take the
+entry that waits in the output register before the eighth redirect after it
+was queued; the back end can't redirect that often without fetch running.
+After the fill the block predicts the same block
 again, from the entry's ``start_slot``, and queues it with ``refill`` set;
 fetch delivers that entry's instructions.
 
@@ -270,9 +275,10 @@ Fill beat
 ---------
 
 ``fetch_fill_data`` carries one branch of a block that fetch predecoded for a
-``miss`` entry. A block's beats are sent in slot order and end with a beat
-that has ``last`` set. A block without branches is sent as a single beat of
-type 0 with ``last`` set.
+``miss`` entry. A block's beats carry every branch of the block (all sixteen
+slots, not only those after the entry point), in slot order, and end with a
+beat that has ``last`` set. A block without branches is sent as a single beat
+of type 0, slot 0, with ``last`` set; it is stored in way 0 of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -365,10 +371,10 @@ Training record
      - the block entry's ``history``
    * - [111:110]
      - ``counter``
-     - the entry's counter value for way ``pc[3:2]`` (the slot's low bits)
+     - the entry's counter value for way ``pc[1:0]`` (the slot's low bits)
    * - [112]
      - ``hit``
-     - the entry's ``way[pc[3:2]].hit`` with a matching slot
+     - the entry's ``way[pc[1:0]].hit`` with a matching slot
    * - [113]
      - ``mispredict``
      - direction or target was mispredicted
@@ -380,7 +386,7 @@ Training records go into the update queue (8 entries). ``be_train_ready`` is
 low while the queue is full and during reset and initialization. A record
 changes the predictor as follows, in queue order.
 
-* Conditional branch with ``hit`` set: the counter in bank ``pc[3:2]`` at the
+* Conditional branch with ``hit`` set: the counter in bank ``pc[1:0]`` at the
   index of `Direction counters`_ moves one step toward ``taken``, saturating.
   When ``counter`` is already saturated in that direction nothing is written.
 * Any branch with ``mispredict`` set and ``taken`` set, and either ``hit``
@@ -425,7 +431,7 @@ An L1 BTB entry is valid, holds the 13-bit tag ``line[20:8]`` and describes one 
 its entry is valid and its tag matches. The block is an L1 hit when any way
 hits. Of the hitting ways whose branch has a slot at or after ``start_slot``,
 the one with the lowest slot that is predicted taken ends the block. A taken
-block is followed by its target (``{pc[47:45], target[44:2]}``, or the top of
+block is followed by its target (the branch address bits [47:45] above the stored bits [44:2], or the top of
 the return stack for a return), else by ``line + 1`` at slot 0. A call pushes
 the address of the slot after the call, a return pops.
 
@@ -505,7 +511,9 @@ a data byte. A block whose incoming hop count is zero owns the frame: it
 writes the data byte into the register, or for a read replaces the data byte
 with the register's value. Every block forwards the hop count less one.
 Writes to read-only or unknown addresses are ignored; reads of unknown
-addresses return 0.
+addresses return 0. A hop count reaches at most 255 blocks. A frame that is
+in the ring when a block's ring reset is asserted is lost. The two bytes of a
+status counter are separate reads and need not come from one snapshot.
 
 .. list-table::
    :header-rows: 1
@@ -580,6 +588,14 @@ Resets
        ``ring_clk`` after ``ring_rst_n`` rises; bytes are read from that edge
        on. ``ring_out`` is 0 during the reset.
 
+A reset is asserted asynchronously at its synchronizer, and the flops behind
+it take it at the next rising edge of their clock. From that edge on every
+output valid and ready of the domain is low. A transfer at that first edge is
+not taken, so a peer must treat the assertion of ``rst_n`` as the end of every
+transfer in flight (the peers of the core links are reset with it). The end
+of reset is counted from the first rising edge at which the pin is sampled
+high, which needs the usual setup time before that edge.
+
 Each reset acts alone: a core reset during a ring frame leaves the frame to
 complete in the ring domain, and a ring reset during core traffic changes only
 the configuration, as a write of the reset values would. Both resets are
@@ -595,13 +611,14 @@ Where requests meet
    * - requests in one cycle
      - outcome
    * - lookup and fill write on one L1 or L2 set
-     - the lookup reads the old entry (macros read before write); the fill
-       is seen by the next lookup of the set
+     - the order is free: each macro does one of them per cycle, and the
+       lookup sees the old or the new entry
    * - lookup and update of one counter row
-     - the lookup reads the old row; the update's read-modify-write is not
+     - the order is free, as above; the update's read-modify-write is never
        split by another write of that row
-   * - two fills or a fill and a training write on one L2 row
-     - each is a read-modify-write, done one after the other in queue order
+   * - a fill and a training write on one set or L2 row
+     - the fill buffer is served first; each L2 write is a read-modify-write,
+       done one after the other
    * - queue write and read of one entry
      - cannot happen: an entry is written only after fetch has taken it and
        its probe reply has returned

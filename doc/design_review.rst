@@ -1,0 +1,168 @@
+Trumpeter-BPU design review
+===========================
+
+The plan was reviewed once, before any design work. Three independent
+readings, each given only the requirements and the plan, worked concrete cases
+through it step by step: one took ordinary operation, one limits, errors and
+mode changes, and one the budgets. Each finding was checked against the plan
+and the ASAP7 kit before it was accepted, and the plan was then fixed as the
+table shows. R14 to R16 came from a later reading of the plan and were handled
+in the same way.
+
+The last column names the check that must cover each fix. A "bench run" is a
+run of the self-checking testbench, and its name here gives the run's subject.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 8 28 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - R1, recovery state out of reach
+     - A mispredict resolved after its block's queue entry was rewritten can
+       restore neither history nor the return stack, and a 64-bit redirect
+       cannot carry a 46-bit stack entry.
+     - high
+     - The queue entry carries the checkpoint (history, stack pointer, way
+       fields, counter values) and the back end returns it in the redirect and
+       in training. The stack is repaired by its pointer alone.
+     - bench run redirects: a mispredict resolved more than ``FTQ_DEPTH``
+       blocks after its block left the queue restores history and stack
+       pointer
+   * - R2, training stops lookups
+     - With one trained branch per block, each counter update's read and
+       write take the lookup's macros and the rate falls to one block in
+       three, which ``hit_block_interval`` does not show.
+     - high
+     - Only changed counters are written. Updates use idle cycles and take
+       lookup cycles only when the update queue is full, one in two until it
+       is half full.
+     - bench run workload: block rate at a stated training rate, in the run
+       record
+   * - R3, kit macro model
+     - The kit's model ORs writes into the row and reads X after a cycle
+       without ``ce_in``. The sweep cannot clear X rows, counters cannot
+       decrement, and a replaced BTB entry becomes the OR of old and new.
+     - high
+     - Our own macro model with plain write and read first, named as the
+       ``[[macro]] model``. No read data is used after a cycle without
+       ``ce_in``.
+     - bench run resets: read-back after initialization, and the four-state
+       reset simulation
+   * - R4, L2 write destroys the other set
+     - A fill writes a 128-bit L2 row but knows only its own set's half.
+     - medium
+     - Each L2 write is a read-modify-write, ordered by the arbiter and
+       counted against fill throughput and the 6-cycle resume.
+     - bench run fills: fills into both sets of one row, then lookups of both
+   * - R5, probe reply on a rewritten entry
+     - With the queue full, fetch takes a probed block and the entry is
+       rewritten before the untagged reply arrives, so the miss port asks for
+       the wrong line.
+     - medium
+     - The scanner keeps each outstanding probe's index and epoch. An entry
+       is not rewritten until fetch has taken it and its reply has returned.
+       Replies from before a redirect are dropped.
+     - bench run prefetch: a probe in the cycle fetch takes its block with the
+       queue full, and a redirect with probes outstanding
+   * - R6, first redirect lost at reset
+     - The start redirect, sent as the reset synchronizer releases, is
+       dropped because the redirect has no ready, and the predictor never
+       starts.
+     - high
+     - The end of reset is defined at the ports. Redirects are taken from
+       then on, also during initialization, and the last one is applied when
+       it ends. The back end sends a start redirect after every core reset.
+     - bench run resets: a redirect in each of the first four cycles after
+       the core reset ends
+   * - R7, credits over-count after a reset
+     - Credits returned after a core reset for requests made before it, or a
+       ring reset that reloads the count, let more requests out than the L2
+       has room for.
+     - high
+     - The L2 side is reset with ``rst_n``. A changed count is applied as a
+       difference and the counter is not reloaded.
+     - bench run credits: core reset and ring reset each with requests
+       outstanding, and a count change in mid-traffic, under a credit monitor
+   * - R8, late result restarts a flushed path
+     - An L2 result or fill that arrives after a redirect sends prediction
+       back to the old path.
+     - high
+     - Each redirect advances an epoch. A result or fill restarts prediction
+       only when its block and epoch match the awaited block, and is
+       otherwise written without a restart. L2 lookups rank above fills and
+       updates.
+     - bench run redirects: a redirect in each L2 stage, and between an L2
+       miss and its fill
+   * - R9, gated flops miss their reset
+     - A clock gate whose enable is low during reset does not clock the reset
+       in, so filter entries and valid bits keep old or unknown values.
+     - high
+     - ``bpu_clock_gate`` is forced on while its domain is in reset.
+     - bench run resets: a repeated miss right after a core reset in
+       mid-traffic, and the four-state reset simulation
+   * - R10, P2 budget without wire
+     - The budget held no wire and included the queue write. About 360 um of
+       wire (about 225 ps at SS) left the loop near zero margin.
+     - high
+     - The queue write moves to P3 from a prediction register. Tags are
+       partial, at most 14 bits, and the budget carries the wire (about
+       180 ps margin, estimated).
+     - placed timing at SS of the loop paths, in the first placed run's
+       record
+   * - R11, cell estimate too low
+     - About five hold buffers on each of the 1,696 macro inputs, and scan,
+       add about 11,000 cells, and the queue was undercounted.
+     - medium
+     - The estimate is about 42,000 cells at synthesis and 55,000 after
+       layout. The first synthesis sets ``FTQ_DEPTH``, and P1 carries the
+       hold-buffer delay.
+     - cell counts of the first synthesis and of the first routed run, in the
+       runs table
+   * - R12, unfed rails in the channels
+     - Rails end at the macros on both sides and M8 runs parallel to them, so
+       a channel between two M9 straps is not fed.
+     - medium
+     - Each channel and each gap that holds cells gets an M9 VDD and VSS
+       pair, placed from the macro positions.
+     - CI's unconnected-supply check, and the sign-off grid check on both
+       outlines
+   * - R13, pins move with the strip
+     - East and west pins spread over the whole edge would move in the strip
+       outline.
+     - medium
+     - East and west pins lie in the span that both outlines share, as
+       offsets from the north edge. North pins are offsets from the west
+       edge.
+     - kept-edge pin comparison of the base and strip layouts
+   * - R14, old-path blocks after a redirect
+     - An old-path block that waits in the output register with
+       ``fetch_q_ready`` low is taken after the redirect, and fetch cannot
+       tell it from the new path.
+     - high
+     - Each queue entry carries the epoch. Fetch counts redirects and
+       discards entries of an older epoch, and the block never withdraws
+       ``fetch_q_valid``.
+     - bench run redirects: a redirect while an entry waits with
+       ``fetch_q_ready`` low, after which no entry of an older epoch is
+       delivered
+   * - R15, no block named after an L2 miss
+     - Nothing told fetch which block to fetch after an L2 miss, so its
+       instructions could be delivered twice or the core could hang.
+     - high
+     - A ``miss`` entry is queued. Fetch only fetches and predecodes it and
+       returns its fill, and the ``refill`` entry queued after the fill
+       delivers the instructions.
+     - bench run misses: each instruction of a missed block is delivered
+       once, through the refill entry, and a stale fill restarts nothing
+   * - R16, fills lost
+     - The fill port always accepted, but fills could be denied SRAM cycles
+       and lost, and a lost last beat stops prediction.
+     - high
+     - An 8-beat fill buffer lowers ``fetch_fill_ready`` when full and then
+       takes lookup cycles until it has room.
+     - bench run fills: beats offered in every cycle during a stream of L1
+       hits, with no beat lost

@@ -1,0 +1,528 @@
+Trumpeter-BPU specification
+===========================
+
+Trumpeter-BPU is the branch-prediction and instruction-prefetch front end of
+one core of a server processor that carries 128 copies. The predictor runs
+ahead of fetch and writes one 64-byte fetch block per cycle into the fetch
+target queue (FTQ). Each lookup reads a four-way first-level BTB and four banks
+of two-bit direction counters. A first-level miss goes to an eight-way
+second-level BTB, and when that misses too, runahead stops until fetch's
+predecode returns the block's branches. A prefetch scanner walks the queue
+ahead of fetch, probes the instruction cache's tags and asks the L2 for the
+lines that miss. The block is one flat ASAP7 layout at 0.9 GHz with 16 SRAM
+macros and about 50,000 standard cells, delivered in two outlines.
+
+Everything seen at the ports and in the configuration registers is given in
+*Trumpeter-BPU interface*, and this document does not repeat it. Here we
+describe how the block is built to meet it. The targets are those of
+*Trumpeter-BPU: requirements*, and they are the specification's limits.
+
+Names
+-----
+
+=================  ======================================================
+what               name
+=================  ======================================================
+level              ``trumpeter_bpu``, top module and sign-off level,
+                   configured by ``signoff/trumpeter_bpu.toml``
+limits             ``signoff/trumpeter_bpu.limits.toml``
+outlines           ``base`` and ``strip``, the variable ``outline`` of the
+                   configuration (runs ``trumpeter_bpu-base`` and
+                   ``trumpeter_bpu-strip``)
+clocks             ``clk`` (core, 1.111 ns) and ``ring_clk`` (ring, 10 ns,
+                   asynchronous to ``clk``), SDC names equal to the ports
+resets             ``rst_n`` (core domain), ``ring_rst_n`` (ring domain),
+                   both active low
+modes              ``func``, and ``shift`` (scan shift, both clocks at
+                   10 ns, ``scan_mode`` and ``scan_en`` high)
+sizing parameter   ``FTQ_DEPTH``, 24 planned, 16 to 32 accepted
+=================  ======================================================
+
+Pipeline
+--------
+
+Prediction
+~~~~~~~~~~
+
+=====  ==============================================================
+stage  work
+=====  ==============================================================
+P1     lookup address flops, counter index (one XOR level of line and
+       history), addresses to the four L1 BTB macros and four counter
+       banks
+P2     SRAM read data, tag compare and counter select in each way,
+       first taken branch at or after the entry slot, next-address mux
+       (sequential +64, taken target, return-stack top, redirect, L2
+       resume, fill resume) into the lookup address flops and a
+       prediction register beside them
+P3     queue write from the prediction register
+=====  ==============================================================
+
+P1 always starts the sequential successor of the block in P2. When P2 finds a
+taken branch, that successor is cancelled and the target enters P1 in the next
+cycle. For example, with block A ending in a taken branch to T:
+
+=====  =====  =====  =====  =====  =====
+cycle  1      2      3      4      5
+=====  =====  =====  =====  =====  =====
+P1     A      A+1    T      T+1
+P2            A      (A+1)  T      T+1
+P3                   A             T
+=====  =====  =====  =====  =====  =====
+
+The lookup in parentheses is cancelled.
+
+So a stream of L1 hits gives one block per cycle and a taken branch costs one
+bubble. The predictor counts the blocks in P1, P2, P3 and the L2 pipeline
+against ``ftq_free`` and starts no lookup that could overflow the queue.
+
+Global history is updated speculatively in P2, and this needs care. The counter
+index of A+1 uses the history after A, but whether A shifts a bit in is known
+only late in P2, in the same cycle in which A+1 is in P1. We therefore form
+both candidate counter rows of A+1 in P1 from flops (history as it was, and
+shifted by one zero) and let a late 2:1 select from A's P2 pick the row at the
+counter macros' address pins. The hold buffers of those pins sit on the flop
+side of this mux, so that the late select carries none of them. A taken block
+cancels its successor, so the shifted-in bit of the candidate is always zero.
+
+The 16-entry return stack is pushed by predicted calls and popped by predicted
+returns in P2. A redirect restores its pointer only, as the interface
+specifies.
+
+Redirects and epochs
+~~~~~~~~~~~~~~~~~~~~
+
+A redirect is registered at the south edge and applied in the next cycle. In
+that cycle the predictor loads the target, history and return-stack pointer,
+advances the 3-bit epoch, ends any wait for an L2 result or a fill, and pulses
+``ftq_flush``. The queue then drops all entries that are not yet in its output
+register. The entry in the output register stays there until fetch takes it,
+because valid is never withdrawn, and fetch discards it by its epoch. The
+scanner drops the replies of all outstanding probes. Redirects taken during the
+initialization sweep each advance the epoch, and the last one is applied when
+the sweep ends.
+
+L2 pipeline
+~~~~~~~~~~~
+
+An L1 miss (no way's tag matches) stops P1 and starts the L2 pipeline.
+
+=====  ==========================================================
+stage  work
+=====  ==========================================================
+L2a    index flops to the eight L2 macros
+L2b    read, half-row select, eight 64-bit entries captured in
+       flops beside the macros
+L2c    eight-way compare, choice of way k or k+4 for each L1 way,
+       first taken select
+L2d    queue write, lookup restart and L1 refill
+=====  ==========================================================
+
+If the miss is found in P2 in cycle m, the queue write happens in cycle m+4.
+An L2 lookup waits only for the write half of a read-modify-write already
+under way, so the queue write comes in cycle m+5 at the latest, inside the
+limit of 6 (``l2_resume_cycles``). The block is predicted from the four
+entries that are written back to L1 (way k, or else way k+4), with the
+counters read in the missed lookup. An L2 hit therefore predicts the same as
+the next L1 hit of that block would. When the lookup that follows a fill
+misses both levels again, the block is queued without a lookup (source 3)
+rather than as a second ``miss`` entry. Otherwise a block whose filled
+entries were replaced in the meantime could stop runahead again and again.
+
+Miss entries and fills
+~~~~~~~~~~~~~~~~~~~~~~
+
+When the L2 misses too, a ``miss`` entry is queued and runahead stops. Fetch
+fetches and predecodes that block and returns its branches on the fill port,
+one per beat. The beats go into an 8-beat fill buffer. Each beat is written to
+L1 way ``slot[1:0]`` (a plain write) and to L2 way ``slot[2:0]`` (a
+read-modify-write of the row). When the last beat of a fill is written and its
+``line`` and ``epoch`` match the ``miss`` entry that the predictor waits for,
+the predictor looks the block up again from that entry's start slot, history
+and return-stack pointer, and queues it with ``refill`` set. A stale fill is
+written all the same and restarts nothing.
+
+Training
+~~~~~~~~
+
+Training records wait in the 8-entry update queue and are applied in order,
+by the rules of the interface specification. A counter is written only when it
+changes, which the record's counter value shows. A BTB write is done as a fill
+beat's. Updates use cycles without a lookup (queue full, L2 wait, runahead
+stopped) and take lookup cycles only as Port arbitration describes. The
+workload run reports the block rate with training alongside
+``hit_block_interval``.
+
+Queue and prefetch
+~~~~~~~~~~~~~~~~~~
+
+The FTQ has one write port and three read ports: the fetch head, the scanner's
+probe pointer and the scanner's miss port, which reads the line of a probe
+that missed to form the L2 request. Probe replies carry no tag, so the scanner
+keeps the queue index and epoch of each of up to eight outstanding probes. An
+entry is not rewritten until fetch has taken it and its probe reply has
+returned, and ``ftq_free`` already leaves such entries out. Missed lines pass
+the 32-entry recent-request filter into a wait list of four, which sends a
+request whenever a credit is held.
+
+Memories
+--------
+
+==================  ===================  =====  ==============================
+use                 macro                count  organization
+==================  ===================  =====  ==============================
+L1 BTB              ``fakeram_256x64``   4      one way per macro, 256 sets
+                                                (``line[7:0]``), one branch
+                                                entry per row
+direction counters  ``fakeram_256x64``   4      bank k serves L1 way k, 256
+                                                rows of 32 counters, counter
+                                                i in bits [2i+1:2i]
+L2 BTB              ``fakeram_256x128``  8      one way per macro, 512 sets
+                                                (``line[8:0]``) in row
+                                                ``line[8:1]``, the even set
+                                                in bits [63:0]
+==================  ===================  =====  ==============================
+
+A BTB entry (L1 and L2 alike) holds the fields of *Trumpeter-BPU interface*,
+section Prediction, in the order of ``btb_entry_t`` in ``bpu_pkg``: valid,
+13-bit tag, slot, type and target bits [44:2], 64 bits in all. The counter
+index is that of section Direction counters. Each macro sits behind a wrapper
+(``bpu_sram_256x64``, ``bpu_sram_256x128``) with the kit's pin names.
+
+Port arbitration
+~~~~~~~~~~~~~~~~
+
+The macros are single ported and have no write mask. A lookup needs all eight
+L1 macros in one cycle, so it waits when either L1 group is taken. Each group
+has an arbiter, highest priority first:
+
+========  ================================================================
+group     order
+========  ================================================================
+all       initialization sweep, the only user while it runs, then the
+          write half of a read-modify-write already under way
+L1 BTB    L1 refill at L2d, fill write while the fill buffer is full,
+          training write in a cycle that updates take, L1 lookup, fill
+          write, training write
+counters  counter read-modify-write in a cycle that updates take, L1
+          lookup, counter read-modify-write
+L2 BTB    L2 lookup, read-modify-write of the fill buffer's head,
+          read-modify-write of the update queue's head
+========  ================================================================
+
+A BTB write writes the L1 way and reads the L2 row in one cycle, and writes
+the L2 row in the next. Between the fill buffer and the update queue the fill
+goes first. When the update queue is full, updates take one lookup cycle in
+two until it is half full.
+
+Read-modify-writes
+~~~~~~~~~~~~~~~~~~
+
+Each write of a counter row or of an L2 row (which holds two sets) reads the
+row in one cycle and writes it back in the next. Nothing else uses those macros
+between the two, so a lookup sees either the old or the new row and never a
+half-done update. The outcomes where requests meet on one set, row or entry are
+those of *Trumpeter-BPU interface*, section Where requests meet.
+
+Initialization
+~~~~~~~~~~~~~~
+
+SRAM contents are not reset. From the end of the core reset, a sweep writes
+row r of all 16 macros in cycle r, for 256 cycles. BTB rows become zero (no
+valid entry) and counter rows become 0x5555_5555_5555_5555 (all counters 1,
+weakly not taken). Until the sweep ends, ``fetch_fill_ready`` and
+``be_train_ready`` stay low, and redirects are taken and held.
+
+Simulation model
+~~~~~~~~~~~~~~~~
+
+The kit's simulation model ORs each write into the row and reads X after a
+cycle without ``ce_in``. We simulate the macros with our own models in
+``tb/models``, which write plainly and read first (a write cycle returns the
+old row), and which give X after a cycle without ``ce_in`` as the kit's do.
+The sign-off configuration names them as the ``[[macro]] model``. The logic
+uses a macro's read data only in the cycle after a read that it issued.
+
+Flop arrays
+-----------
+
+=====================  ===============  ==========================================
+array                  size             notes
+=====================  ===============  ==========================================
+FTQ                    FTQ_DEPTH x 112  one write port, three read ports
+FTQ output register    112              at the east edge, drives ``fetch_q_data``
+return stack           16 x 46          circular, a push at full overwrites the
+                                        oldest entry
+update queue           8 x 114          the training record less its reserved bits
+fill buffer            8 x 96
+recent-request filter  32 x 42          compared in parallel, replaced oldest first
+miss wait list         4 x 42           two misses of one line send one request
+probe tracker          8 x 8            queue index and epoch of each probe
+=====================  ===============  ==========================================
+
+Units
+-----
+
+Each unit is one module in one file of ``rtl/``, named as the module.
+
+=====================  ===================================================
+module                 work
+=====================  ===================================================
+``trumpeter_bpu``      top and the two reset synchronizers
+``bpu_pkg``            field layouts and constants
+``bpu_lookup``         P1, P2, next-address mux, prediction register
+``bpu_way``            compare and counter select of one way (four)
+``bpu_history``        speculative global history and its repair
+``bpu_ras``            return stack
+``bpu_l2_lookup``      L2 pipeline and L1 refill
+``bpu_fill``           fill buffer, fill writes and the restart
+``bpu_update``         update queue and its writes
+``bpu_sram_arbiter``   port arbiters and the initialization sweep
+``bpu_ftq``            queue, output register, ``ftq_free``
+``bpu_scanner``        probes, probe tracker, miss port, credits
+``bpu_pf_filter``      recent-request filter and wait list
+``bpu_ring_node``      ring stage and configuration registers (ring domain)
+``bpu_config_sync``    configuration into the core domain, status out
+``bpu_sram_256x64``    wrapper of a 256x64 macro
+``bpu_sram_256x128``   wrapper of a 256x128 macro
+``bpu_clock_gate``     wrapper of the integrated clock gate
+``bpu_sync``           two-flop synchronizer
+``bpu_reset_sync``     reset synchronizer
+=====================  ===================================================
+
+The predictor side (lookup to update) and the queue side (FTQ, scanner,
+filter, configuration) meet in the top through these signals:
+
+==================  ===================  ====================================
+signal              from, to             meaning
+==================  ===================  ====================================
+``ftq_wr_valid``    predictor, queue     a queue write of ``ftq_wr_entry``
+                                         (``queue_entry_t``), from P3
+``ftq_free``        queue, predictor     entries that may still be written,
+                                         registered, less those held for a
+                                         probe reply
+``ftq_flush``       predictor, queue     one-cycle pulse when a redirect is
+                    and scanner          applied
+``cfg``             ``bpu_config_sync``  ``config_t``: ``predict``,
+                    to core units        ``prefetch``, ``runahead``,
+                                         ``l2_credits``
+``stat_*``          predictor,           one-cycle pulses ``stat_hit``,
+                    ``bpu_config_sync``  ``stat_miss``, ``stat_fill``,
+                                         ``stat_redirect``
+==================  ===================  ====================================
+
+Clocks, resets and test
+-----------------------
+
+``clk`` reaches the core flops and the 16 macros through one tree, and the
+macros' clock pins are balanced with the flops that feed and capture them. The
+enables of the FTQ entries, return stack, update queue, filter entries and L2
+capture flops become integrated clock gates behind ``bpu_clock_gate``, with
+their test enable on ``scan_en``. A gate is forced on while its domain is in
+reset, so the flops behind it take their synchronous reset.
+
+What each reset does, its minimum length and the edge at which it ends are
+specified only in *Trumpeter-BPU interface*, section Resets. Core and ring
+flops reset synchronously from ``bpu_reset_sync``, because ASAP7's scan flops
+have no asynchronous reset. The two reset synchronizers are the only flops
+with an asynchronous reset. ``scan_mode`` bypasses them so that the tester
+drives the resets directly, and they stay out of the chains.
+
+Configuration crosses from ``ring_clk`` to ``clk`` as qualified data. The
+sender holds the data stable while a request crosses through a two-flop
+``bpu_sync`` and the acknowledge crosses back, and the receiver samples the
+data only after its synchronized request. Status crosses the other way in the
+same manner. The data paths of these crossings are held to one core period,
+the specification's ``max_delay_ns``. After a core reset the core uses the
+reset values of the registers until the reload handshake ends, which takes
+well under the 256 cycles of the initialization sweep. The first L2 request
+therefore already sees the configured credit count.
+
+Every flop but the reset synchronizers' becomes a scan flop (``SDFH*``). The
+flow stitches them by location into 20 chains of at most 600 flops. Chains 0
+to 18 hold the core domain and chain 19 holds the ring domain, so no chain
+crosses clocks. With the estimated 8,700 flops, the core chains hold about 450
+each, and the limit allows up to 11,400 core flops. ``scan_out`` is gated by
+``scan_en``, so it is constant in ``func``.
+
+Timing
+------
+
+The loop that sets the clock runs from the L1 macros through P2 back to the
+lookup address flops. We budget it at the slow corner:
+
+=========================================================  =====
+item                                                       ps
+=========================================================  =====
+period 1,111 less setup uncertainty 35                     1,076
+SRAM clock to output, 218 with 10% derate                  240
+tag compare (13-bit partial tag) and counter select        180
+first taken select over four ways                          140
+wire from the channels to the middle (about 110 um)        70
+next-address mux with its select fanout                    120
+wire back to the address flops and prediction register     40
+flop setup, clock skew, 5% derate on the logic             100
+total                                                      890
+margin                                                     186
+=========================================================  =====
+
+The kit characterizes the macros at the typical corner only, and timing uses
+its 218 ps at all corners. We carry 10% more because the macro would be
+slower at SS. The late select of the next counter row (see Prediction) takes
+the SRAM output and compare items (420 ps), about 110 ps to combine the four
+ways in the middle, about 130 ps of select fanout and wire back to the counter
+macros, their 50 ps setup and 60 ps of skew and derate, about 770 ps in all.
+
+P1 carries the hash, the fanout of the address flops to eight macros over
+about 110 um, and the hold buffers on the macro inputs (about 50 ps of hold
+each, up to 230 ps). After those buffers, the wire and the macros' 50 ps
+setup, about 720 ps remain for the flops, the hash and the fanout. P3 carries
+the prediction about 130 um to the queue. The redirect and training inputs
+(600 ps budget) are registered at the south edge and used one cycle later, and
+the queue output leaves from its register at the east edge.
+
+All of these figures are estimates until placed timing replaces them, and any
+figure that involves a macro stays an estimate because of the typical-only
+model. The first placed run's record gives the loop's slack at SS.
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The 16 macros take 8 x 16.72 x 42 + 8 x 16.72 x 84 = 16,854 um2. Utilization
+counts the macros and the cells of the scan-inserted netlist over the core
+area. With a standard-cell area C, the base core is
+
+   W = sqrt(1.6 x (16,854 + C) / 0.50),   H = W / 1.6
+
+and the strip keeps W and takes H x 50/56, which gives 56%.
+
+=========================  ======================  ======================
+item                       base                    strip
+=========================  ======================  ======================
+macro area                 16,854 um2              16,854 um2
+standard-cell area C       pending (synthesis)     pending (synthesis)
+starting utilization       50%                     56%
+core, with C = 7,000 um2   276 x 173 um (1.6:1)    276 x 154 um
+=========================  ======================  ======================
+
+The 7,000 um2 is the plan's estimate for about 55,000 cells. The 8,700 scan
+flops alone take about 3,200 um2 (``SDFHx1`` is 0.36 um2). The floorplan
+script computes the box from the synthesized area and rounds it to whole rows
+and sites.
+
+Arrangement
+~~~~~~~~~~~
+
+::
+
+                north: ring, scan, clocks, resets              [keep-out]
+     +------------------------------------------------------+-----------+
+     | [L2 w0>|c|<w1] [w2>|c|<w3] [w4>|c|<w5] [w6>|c|<w7]   | FTQ,      |
+   W |   eight-way compare between the middle pairs         | output    | E
+     |   filter, L2 request                                 | register, |
+     | [B0>|c|<C0] [B1>|c|<C1] [B2>|c|<C2] [B3>|c|<C3]      | scanner,  |
+     |   lookup address flops, next-address mux (middle)    | fill      |
+     |   update queue, redirect and training registers      |           |
+     +------------------------------------------------------+-----------+
+                south: back end
+
+ASAP7's fakeram pins all lie on one vertical edge on M4, and M1 to M4 are
+blocked over the macro. The macros therefore stand in facing pairs, one of
+each pair mirrored, with a logic channel between the pin edges. Each L1 pair
+holds BTB way k and counter bank k, so channel k resolves its own way. Each L2
+channel selects the half rows and captures two ways. The channels also hold
+the hold buffers of the macro inputs. Both outlines must take this
+arrangement, so no macro column is taller than one 256x128 macro. In the strip
+the two macro rows take 126 of the 154 um, which leaves about 28 um for the
+horizontal logic bands, so the halos above and below the rows stay small. The
+first placement sets the channel widths from its congestion.
+
+The 20 um square at the northeast corner is kept free of cells, macros and
+pins for the core's process monitor and thermal sensor. It stays at the same
+place in both outlines, since the strip takes height from the south.
+
+Pins
+~~~~
+
+======  ====  =====  ==================================================
+edge    pins  layer  placed as
+======  ====  =====  ==================================================
+east    258   M6     offsets from the north edge, from 20 um down to the
+                     strip's height
+west    50    M6     offsets from the north edge, down to the strip's
+                     height
+north   62    M5     offsets from the west edge, west of the keep-out
+south   195   M5     offsets from the west edge
+======  ====  =====  ==================================================
+
+Pins are grouped by interface in the order of *Trumpeter-BPU interface*,
+section Ports. They use M5 and M6, above the layers that the macros block, so
+that a macro near an edge does not cut off its pins. The strip moves the south
+edge north (about 19 um with the estimated cell area), so east and west pins
+sit in the span that both outlines share, below the keep-out and above the
+strip's south edge. There they stay in place. South pins keep their order and x
+offsets when the edge moves. The pin script computes the positions from the
+core box and the macro placement and finds the ports by query.
+
+Power grid
+~~~~~~~~~~
+
+Rails run on M1 and M2, with straps on M8 (horizontal) and M9 (vertical) and
+stacked vias from M9 to the rails and to the macros' M4 supply pins. Rails in a
+channel end at the macros on both sides and M8 runs parallel to them, so each
+channel and each gap that holds cells gets an M9 VDD and VSS pair of its own,
+placed from the macro positions. Signals stay on M1 to M7.
+
+Static IR drop is limited to 2.5% per rail. The block is one level, so all of
+it is the block's share, measured from its M9 pins, and the chip's drop down
+to those pins adds to it.
+
+The limit is 17.5 mV at the typical corner's 0.7 V, where the grid check runs.
+The macros draw 8 x 1.5 mW + 8 x 2.5 mW = 32 mW, about 46 mA at 0.7 V. The
+standard cells' power is pending until the workload run on the routed netlist
+gives it. The grid is fed at the chip's bump positions, not over each strap.
+The requirements give no bump pitch, so the drop figure stays pending until the
+chip's bump positions are known.
+
+Sign-off
+--------
+
+The ``signoff`` command is the project's sign-off. It runs on
+``signoff/trumpeter_bpu.toml`` once for each outline (``-D outline=strip`` for
+the strip), in both modes at SS, TT and FF, and judges the testbench on RTL and
+netlists, coverage and mutants, equivalence to the frozen RTL, the crossings,
+timing, electrical rules, the layout, the grid and its drop, and DRC and LVS.
+Our own scripts cover what it does not measure:
+
+======================  ==================================================
+check                   passes when
+======================  ==================================================
+scan shift simulation   a pattern shifted through each of the 20 chains
+                        comes out unchanged after as many cycles as the
+                        chain has flops, no chain has more than 600, and
+                        chain 19 holds only ring-domain flops
+reset simulation        in four states from an all-unknown start, no
+                        control output (valids, readies, ``ring_out``,
+                        ``scan_out``) is unknown after each reset ends
+Vt mix                  SLVT cells are at most 25% of all cells
+utilization, outline    the base starts at 50% and 1.6:1, the strip at 56%
+                        with the base's width, within the rounding to rows
+                        and sites (0.5 percentage points, 1% of the ratio)
+keep-out                no cell, macro or pin inside the northeast 20 um
+                        square
+pin sides               each port lies on its edge of the Pins table
+kept edges              east, west and north pins have identical positions
+                        and layers in both outlines, south pins the same
+                        order and x offsets
+======================  ==================================================
+
+There is no hierarchy, so no flat timing across levels is needed. CI runs the
+lock, design and bench checks, the flow through global placement with
+equivalence of its netlist, the early sign-off on the placed design, and a
+script that holds the placed design to the floorplan and scan targets. ``make
+signoff`` rebuilds both outlines from a clean checkout and runs the command and
+these scripts. Each miss stands in ``signoff/pending`` with its figure until
+that run passes.
