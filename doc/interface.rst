@@ -467,9 +467,11 @@ way 0, so that it hits next time.
 Prefetch
 --------
 
-The scanner probes the queue's entries in queue order, each once, while the
-entry is no more than ``RUNAHEAD`` entries ahead of the entry that fetch takes
-next. Entries that fetch takes before they are probed are not probed. Probes
+The scanner probes the queue's entries in queue order, each once, while at
+most ``RUNAHEAD`` entries stand between the entry and the one that fetch takes
+next (so ``RUNAHEAD`` + 1 entries can be probed ahead of fetch). No probe is
+started for an entry that fetch has taken, but a probe already offered goes
+out even when fetch takes its entry first. Probes
 stop while ``CONTROL.prefetch`` is 0. A reply with ``fetch_probe_hit`` low for
 a probe of the current epoch asks the L2 for the line, unless the line is
 among the 32 lines most recently requested (the recent-request filter). A
@@ -572,7 +574,8 @@ Resets
    * - reset
      - effect and timing
    * - ``rst_n``
-     - Clears every core-domain flop, the queue, the return stack, the update
+     - Clears every core-domain flop but the acknowledge side of the
+       configuration handshake (which the ring reset initializes), the queue, the return stack, the update
        queue, the fill buffer, the filter, credits and status counters. The
        ring's registers keep their values and the core reloads its copy when
        the reset ends. Minimum low time: 8 ``clk`` cycles. The reset ends at

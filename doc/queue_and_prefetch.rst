@@ -1,0 +1,257 @@
+Queue, prefetch and configuration
+=================================
+
+The fetch target queue (``bpu_ftq``) sits between the predictor and fetch.
+The predictor writes one block per cycle into it, and fetch takes one block per
+cycle from an output register at the east edge. Beside fetch, the prefetch
+scanner (``bpu_scanner``) reads the queue a few entries ahead, probes the
+instruction cache tags for each block and sends the lines that miss to the L2,
+through the recent-request filter (``bpu_pf_filter``). The configuration
+registers live in the ring domain (``bpu_ring_node``), and ``bpu_config_sync``
+carries them into the core clock and brings the status counters back.
+
+Fetch target queue
+------------------
+
+The queue holds ``FTQ_DEPTH`` entries of 112 bits (16 to 32, 24 by default) in
+flops. Each entry has its own clock gate, opened only in the cycle that writes
+it. Four pointers walk the entries in order, each with a lap bit so that a full
+queue differs from an empty one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - pointer
+     - points at
+   * - write
+     - the next entry the predictor writes
+   * - read
+     - the next entry that moves into the output register
+   * - take
+     - the entry that fetch takes next (the output register's entry, if any)
+   * - reclaim
+     - the oldest entry that may not be written yet
+
+The output register is loaded whenever it is empty or fetch takes its entry in
+that cycle. It is loaded from the read entry, or straight from the write data
+when the queue behind it is empty. A block written into an empty queue in cycle
+*t* is therefore offered to fetch in cycle *t* + 1, and a stream of writes and
+takes moves one block per cycle in both directions. The output register never
+drops its entry before fetch takes it.
+
+An entry is written again only when fetch has taken it and the scanner no longer
+holds it for a probe reply. Otherwise a late reply could read a newer block
+through the miss port. The scanner reports the slot of the
+oldest probe that still waits for its reply, and the reclaim pointer stops
+there. Otherwise it follows the take pointer one cycle behind. ``ftq_free`` is
+registered and counts from the reclaim pointer, so a slot shows up as free two
+cycles after fetch takes it. With a full queue, a predictor that keeps two
+blocks in flight, and fetch taking every cycle, the queue still passes one block
+per cycle.
+
+A flush (``ftq_flush``) moves the write pointer back to the read pointer, which
+drops every entry behind the output register. The entry in the output register
+stays until fetch takes it. A write in the flush cycle belongs to the old path
+and is dropped, and nothing moves into the output register in that cycle.
+
+Scanner
+-------
+
+The scanner keeps a probe pointer into the queue and a count (``ahead``) of the
+entries between the entry that fetch takes next and the probe pointer. It
+offers a probe for the entry at the probe pointer when all of these hold:
+
+* ``CONTROL.prefetch`` is 1 and no flush is applied in this cycle,
+* the entry is written and fetch has not taken it, nor takes it in this cycle,
+* ``ahead`` is at most ``RUNAHEAD`` (0 counts as 1),
+* fewer than eight probes are offered or outstanding,
+* no probe is offered, or fetch takes the offered one in this cycle.
+
+With ``RUNAHEAD`` = *R*, the scanner therefore probes the *R* + 1 entries
+starting at the one that fetch takes next. An entry that fetch takes first is skipped.
+The probe is driven from a register, one cycle after the decision, and stays
+offered with the same address until fetch takes it, even if fetch takes the
+entry or a redirect arrives in the meantime. While entries wait in the window
+and ``fetch_probe_ready`` is high, one probe leaves every cycle.
+
+Each probe that fetch takes goes into an eight-place list, in order, with its
+queue slot. Replies arrive in the same order. A flush marks every probe that is
+offered or outstanding at that moment as stale, and a stale reply is counted
+and dropped. We keep a count of stale probes at the head of the list rather
+than an epoch per probe, because a three-bit epoch would wrap after eight
+redirects with a probe still outstanding.
+
+A reply that misses and is not stale goes through three registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - cycle
+     - work
+   * - *t*
+     - reply at the port (``fetch_probe_resp_valid``)
+   * - *t* + 1
+     - reply registered, list popped, entry read through the miss port
+   * - *t* + 2
+     - line compared with the 32 filter lines and the four waiting lines
+   * - *t* + 3
+     - line waits for a credit
+   * - *t* + 4
+     - earliest request at the port (``l2_pf_valid``)
+
+A reply is used only if no flush is applied from the first cycle its probe is
+offered up to cycle *t* + 1. Since a flush follows the redirect at the port by
+one cycle, a reply that arrives in the same cycle as a redirect is dropped.
+
+Four places hold missed lines that wait for a credit. A line that is already in
+the filter or already waiting is dropped, and so is a line that finds all four
+places taken at the start of the cycle. The oldest waiting line leaves when the
+credit count is above zero and ``CONTROL.prefetch`` is 1. It is written into the
+filter at the same edge, and ``l2_pf_req`` carries it with a six-bit sequence
+number that starts at 0 after each core reset. While prefetch is off, probes and
+requests stop, but replies of probes already made are still handled and their
+lines wait.
+
+The credit count starts at ``cfg.l2_credits`` at the end of the core reset. In
+each cycle it adds the change of ``cfg.l2_credits`` since the previous cycle,
+adds a returned credit and subtracts a request. ``l2_pf_credit`` is registered
+first, so a credit returned in cycle *t* allows a request at the port in cycle
+*t* + 3. The count is six bits with a sign, which covers every value that a
+well-behaved L2 can cause (-15 to 15).
+
+Recent-request filter
+---------------------
+
+The filter keeps the last 32 requested lines, each with a valid bit, behind one
+clock gate per entry. A new line replaces the oldest entry. All 32 lines are
+compared in parallel with the missed line of cycle *t* + 2 above. A line
+inserted at one edge is seen by the comparison in the next cycle. The gates are
+open while the core is in reset, so the valid bits take their reset.
+
+Configuration ring
+------------------
+
+``bpu_ring_node`` forwards every byte of ``ring_in`` to ``ring_out`` one
+``ring_clk`` cycle later. In its idle state a byte with bit 7 set starts a frame
+and every other byte passes unchanged. The byte after the header is the hop
+count, which leaves decremented by one (0 leaves as 0xFF). When the incoming hop
+count is 0 the frame belongs to this block. A write takes the data byte at the
+edge that samples it, and a read replaces the data byte with the register value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 14 52
+
+   * - address
+     - register
+     - reset
+     - read and write
+   * - 0x00
+     - ``CONTROL``
+     - 0x03
+     - bits 1:0 write and read, others read 0
+   * - 0x01
+     - ``RUNAHEAD``
+     - 0x08
+     - bits 4:0 write and read, others read 0
+   * - 0x02
+     - ``L2_CREDITS``
+     - 0x04
+     - bits 3:0 write and read, others read 0
+   * - 0x10 to 0x17
+     - status counters
+     - 0
+     - read only, from the latest snapshot
+   * - others
+     -
+     -
+     - read 0, writes ignored
+
+Each byte of a status counter is read from the snapshot that is current when
+its frame passes, so the two bytes of one counter can come from two snapshots.
+``ring_out`` is cleared at the first ``ring_clk`` edge after ``ring_rst_n``
+falls, because the ring flops have a synchronous reset. It stays 0 until the
+reset ends.
+
+Crossing between the clocks
+---------------------------
+
+``bpu_config_sync`` runs one toggle handshake in both directions without pause.
+A round goes as follows:
+
+#. At a ``ring_clk`` edge where the acknowledge has caught up, the ring side
+   copies the register values after that edge (including a write at that edge)
+   into a hold register and toggles its request.
+#. The request crosses a two-flop synchronizer. When the core sees it toggle,
+   it copies the hold register into ``cfg``, copies its four counters into a
+   snapshot register and toggles the acknowledge.
+#. The acknowledge crosses a two-flop synchronizer into the ring domain. There
+   the snapshot is copied into the registers that reads use, and the next round
+   starts at the same edge.
+
+Each hold register stays still from the edge that loads it until the other side
+has copied it, so both are qualified data behind a synchronizer. A round takes
+three ``ring_clk`` cycles, or four when a synchronizer resolves late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - bound
+     - simulated worst
+   * - ring data-byte edge to ``cfg``
+     - 3 ``ring_clk`` + 4 ``clk``
+     - 24.4 ns (2 ``ring_clk`` + 4 ``clk``)
+   * - age of a status snapshot at a read
+     - 8 ``ring_clk``
+     - 6.9 ``ring_clk``
+   * - end of a core reset to ``cfg`` reloaded
+     - 4 ``ring_clk`` + 4 ``clk``
+     - 31 ns
+
+The simulated figures come from random write and read frames at a ring period
+of 10.006 ns against the 1.11 ns core clock. The simulator has no metastability,
+so it never shows the extra synchronizer cycle of the bounds.
+
+Only the ring side of the handshake is reset. The core side (the acknowledge and
+its two synchronizers) follows the ring side's request and is not reset by
+``rst_n``. A core reset can be as short as 8 ``clk`` cycles, which is less than
+one ``ring_clk`` cycle, so a handshake reset on the core side could change the
+acknowledge while the ring side is still copying the snapshot. Left alone, the
+handshake never notices a core reset: ``cfg`` returns to its reset values and
+takes the ring registers again at the first round after the reset ends, and the
+counters restart from 0 in the next snapshot.
+
+A ring reset holds the request at 0 and stops the ring side from copying. The
+core may still see one last toggle and copy a hold register that no longer
+changes. While the core sees the ring in reset (through a third synchronizer) it
+refreshes its snapshot every cycle, so the first snapshot copied after the reset
+is at most one ``ring_clk`` cycle old. The refresh stops within three ``clk``
+cycles of the end of the reset, a full ``ring_clk`` cycle before that first
+copy. When the ring reset ends, the first round carries the reset values into
+``cfg``. This relies on the minimum length of the ring reset (4 ``ring_clk``
+cycles), which leaves the core more than enough time to answer the request that
+the reset cleared.
+
+Decisions
+---------
+
+These points are open in the interface specification and are settled here:
+
+* The run-ahead window reaches ``RUNAHEAD`` entries past the entry that fetch
+  takes next, so ``RUNAHEAD`` = 1 (or 0) probes that entry and the one after.
+* An entry counts as probed once its probe is offered. Since a valid is never
+  withdrawn, such a probe still goes out if fetch takes the entry first.
+* A reply is used only if no flush is applied between the first cycle its probe
+  is offered and the cycle after the reply.
+* A line that finds the four waiting places taken at the start of a cycle is
+  dropped, even if a line leaves in that cycle.
+* While ``CONTROL.prefetch`` is 0, missed lines still wait and leave when it
+  returns to 1.
+* A queue write in the cycle of a flush is dropped.
+* A probe reply that arrives with no probe outstanding, such as one for a probe
+  made before a core reset, is ignored. Fetch is expected to be reset with
+  ``rst_n``.
