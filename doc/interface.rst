@@ -255,10 +255,11 @@ block without a taken branch is followed by ``line + 1`` at slot 0.
 Fetch keeps its own count of redirects modulo 8 (it sees ``be_redirect_valid``
 too, since the back end flushes it in the same cycle). It takes and discards
 every entry whose ``epoch`` differs from its count. The block never withdraws
-``fetch_q_valid``: the entry that waits in the output register when a
-redirect is taken stays there until fetch takes it. Every other entry queued
-before the redirect is dropped, and no entry of an older epoch is presented
-after that one.
+``fetch_q_valid``. For a redirect taken at edge t, the entry that the output
+register holds after edge t (one that waited there, or one loaded at edge t
+when fetch took its predecessor) stays until fetch takes it. Every other entry
+queued before the redirect is dropped, and every entry presented after that
+one carries the new epoch.
 
 A ``miss`` entry has ``taken`` 0, ``end_slot`` 15, every ``way[k].hit`` 0
 and the counter values read in the missed lookup. It ends the predicted
