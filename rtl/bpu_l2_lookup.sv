@@ -37,6 +37,7 @@ module bpu_l2_lookup
   output logic                 resume_pop,
   output logic [LINE_W-1:0]    resume_line,
   output logic [SLOT_W-1:0]    resume_slot,
+  output logic [LINE_W-1:0]    resume_next_line,
   output logic                 resume_shift,
   output logic                 resume_shift_in,
 
@@ -267,6 +268,7 @@ module bpu_l2_lookup
     resume_pop <= taken & (taken_kind == BR_RETURN);
     resume_line <= c_line;
     resume_slot <= taken_slot;
+    resume_next_line <= c_line + 1'b1;
     resume_shift <= taken ? (taken_kind == BR_COND) : (|pick_conditional);
     resume_shift_in <= taken;
   end

@@ -47,6 +47,7 @@ module bpu_lookup
   input  logic                        l2_resume_pop,
   input  logic [LINE_W-1:0]           l2_resume_line,
   input  logic [SLOT_W-1:0]           l2_resume_slot,
+  input  logic [LINE_W-1:0]           l2_resume_next_line,
   input  logic                        l2_resume_shift,
   input  logic                        l2_resume_shift_in,
 
@@ -120,6 +121,7 @@ module bpu_lookup
   logic ras_pop;
   logic [LINE_W-1:0] ras_push_line;
   logic [SLOT_W-1:0] ras_push_slot;
+  logic [LINE_W-1:0] ras_push_next_line;
 
   bpu_history u_history (
     .clk            (clk),
@@ -138,6 +140,7 @@ module bpu_lookup
     .push           (ras_push),
     .push_line      (ras_push_line),
     .push_slot      (ras_push_slot),
+    .push_next_line (ras_push_next_line),
     .pop            (ras_pop),
     .repair         (apply),
     .repair_pointer (redirect.ras_ptr),
@@ -194,6 +197,7 @@ module bpu_lookup
 
   // P2: way compare
   logic [LINE_W-1:0] p2_line;
+  logic [LINE_W-1:0] p2_next_line;
   logic [15:0] slot_mask;
   logic [4:0] counter_column;
   logic [3:0] way_hit;
@@ -348,6 +352,7 @@ module bpu_lookup
 
   always_ff @(posedge clk) begin
     p2_address <= lookup_address;
+    p2_next_line <= sequential_address[PC_W-1:SLOT_W];
     p2_lookup <= cfg.predict;
     p2_first <= p1_first;
     p2_refill <= p1_refill;
@@ -372,6 +377,7 @@ module bpu_lookup
   assign ras_pop = !apply & (l2_resume_valid ? l2_resume_pop : p2_taken & taken_return);
   assign ras_push_line = l2_resume_valid ? l2_resume_line : p2_line;
   assign ras_push_slot = l2_resume_valid ? l2_resume_slot : taken_slot;
+  assign ras_push_next_line = l2_resume_valid ? l2_resume_next_line : p2_next_line;
 
   // Queue entry of the P2 block
   queue_entry_t p2_entry;

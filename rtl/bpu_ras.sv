@@ -1,6 +1,8 @@
 // Return stack: 16 entries in a circle, repaired by its pointer alone.
 // The pointer moves in the cycle of the push or pop. The pushed return address
-// is written one cycle later, so that its +1 stays out of the prediction loop.
+// is written one cycle later. It is formed from the slot's 4-bit increment and
+// the next line, which the caller has already computed, so no wide adder
+// follows the late taken-slot select.
 // No return can read the top in that cycle, because a call is always taken.
 // An entry not written since reset reads as zero, so that a return at an
 // empty stack gives a known target.
@@ -13,6 +15,7 @@ module bpu_ras
   input  logic                 push,
   input  logic [LINE_W-1:0]    push_line,
   input  logic [SLOT_W-1:0]    push_slot,
+  input  logic [LINE_W-1:0]    push_next_line,
   input  logic                 pop,
   input  logic                 repair,
   input  logic [RAS_PTR_W-1:0] repair_pointer,
@@ -26,7 +29,6 @@ module bpu_ras
 
   logic write_valid;
   logic [RAS_PTR_W-1:0] write_index;
-  logic [PC_W-1:0] call_address;
   logic [PC_W-1:0] return_address;
 
   // Pointer to the top entry
@@ -54,11 +56,13 @@ module bpu_ras
   always_ff @(posedge clk) begin
     if (push) begin
       write_index <= pointer + 1'b1;
-      call_address <= {push_line, push_slot};
+      if (&push_slot) begin
+        return_address <= {push_next_line, 4'd0};
+      end else begin
+        return_address <= {push_line, push_slot + 1'b1};
+      end
     end
   end
-
-  assign return_address = call_address + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

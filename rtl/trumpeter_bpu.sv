@@ -241,6 +241,7 @@ module trumpeter_bpu
   logic l2_resume_pop;
   logic [LINE_W-1:0] l2_resume_line;
   logic [SLOT_W-1:0] l2_resume_slot;
+  logic [LINE_W-1:0] l2_resume_next_line;
   logic l2_resume_shift;
   logic l2_resume_shift_in;
   logic waiting;
@@ -281,6 +282,7 @@ module trumpeter_bpu
     .l2_resume_pop      (l2_resume_pop),
     .l2_resume_line     (l2_resume_line),
     .l2_resume_slot     (l2_resume_slot),
+    .l2_resume_next_line (l2_resume_next_line),
     .l2_resume_shift    (l2_resume_shift),
     .l2_resume_shift_in (l2_resume_shift_in),
     .waiting            (waiting),
@@ -315,6 +317,7 @@ module trumpeter_bpu
     .resume_pop      (l2_resume_pop),
     .resume_line     (l2_resume_line),
     .resume_slot     (l2_resume_slot),
+    .resume_next_line (l2_resume_next_line),
     .resume_shift    (l2_resume_shift),
     .resume_shift_in (l2_resume_shift_in),
     .refill_valid    (refill_valid),
