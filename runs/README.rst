@@ -1,0 +1,21 @@
+Runs
+====
+
+``runs.csv`` holds one row for each run: the stage it reached, worst and total
+negative setup slack at the slow corner (ps), worst hold slack at the fast
+corner (ps), global-route overflow, router violations, standard-cell area
+(um2, without macros and taps) and the number of standard cells (without taps
+and fill). An empty field was not measured at that stage. Synthesis slacks are
+the synthesis tool's own, on ideal clocks and wires by fan-out; placement
+slacks are on ideal clocks; later ones on the built tree. Runs ``dN`` build
+the queue at depth N, the others at the RTL's default depth of 24. Runs marked
+``m4`` had their east and west pins on M4, before they moved to M6. Every
+figure through the SRAM macros rests on their typical-only model and is an
+estimate.
+
+Records:
+
+- ``synthesis_depth.rst``: cell counts at each queue depth, and the depth chosen
+- ``placement.rst``: first placement of both outlines, loop and L2 paths, checks
+- ``power_grid.rst``: why M8 lies only over the macros
+- ``clock_tree_and_route_trial.rst``: SRAM clock pins on the tree, first route

@@ -1,0 +1,21 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+synth-d16,synthesis,-14.9,-176.6,,,,3521.0,21970
+synth-d20,synthesis,14.9,0.0,,,,3707.8,22866
+synth-d24,synthesis,-9.4,-11.2,,,,3896.1,23662
+synth-d28,synthesis,-47.2,-2901.5,,,,4081.7,24533
+synth-d32,synthesis,-9.3,-323.9,,,,4257.4,25250
+place-base-m4,placement,83.9,0.0,,,,5173.1,26513
+place-strip-m4,placement,-62.4,-62.4,,,,5175.0,26786
+cts-base-m4,clock tree,146.0,0.0,10.0,,,5642.3,32618
+cts-strip-m4,clock tree,151.6,0.0,10.0,,,5718.1,33344
+route-base-m4,route,163.1,0.0,8.9,,0,5770.4,34748
+place-d16,placement,27.8,0.0,,,,4681.8,24466
+place-d20,placement,33.1,0.0,,,,4924.1,25532
+place-base,placement,45.0,0.0,,,,5178.5,26737
+place-d28,placement,71.0,0.0,,,,5403.2,27492
+place-d32,placement,56.0,0.0,,,,5634.9,28540
+place-strip,placement,47.0,0.0,,,,5166.4,26606
+cts-base,clock tree,163.2,0.0,10.0,,,5644.4,32716
+cts-strip,clock tree,106.4,0.0,10.0,,,5656.2,32809
+cts-d32,clock tree,124.4,0.0,10.0,,,6232.7,35996
+route-base,route,131.6,0.0,5.1,,0,5791.2,35232
