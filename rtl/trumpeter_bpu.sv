@@ -2,7 +2,7 @@
 module trumpeter_bpu
   import bpu_pkg::*;
 #(
-  parameter int FTQ_DEPTH = 24
+  parameter int FTQ_DEPTH = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,
