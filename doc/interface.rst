@@ -234,8 +234,9 @@ back end returns in the redirect and in training.
      - global history at the start of the block (14 bits)
    * - [76+8k+7 : 76+8k]
      - ``way[k]``, k = 0..3
-     - for L1 way k: bit 0 ``hit`` (the way holds a branch of this block at
-       or after ``start_slot``), bits 2:1 ``slot[3:2]`` of that branch
+     - for L1 way k: bit 0 ``hit`` (the way holds a branch of type 1 to 4 of
+       this block at or after ``start_slot``; an entry of type 0 makes the
+       block an L1 hit but sets no ``hit`` bit), bits 2:1 ``slot[3:2]`` of that branch
        (``slot[1:0]`` is k), bits 5:3 its type, bits 7:6 the counter value
        read from counter bank k
    * - [109:108]
@@ -389,7 +390,9 @@ changes the predictor as follows, in queue order.
 
 * Conditional branch with ``hit`` set: the counter in bank ``pc[1:0]`` at the
   index of `Direction counters`_ moves one step toward ``taken``, saturating.
-  When ``counter`` is already saturated in that direction nothing is written.
+  The step is taken from the stored counter, which the update reads; the
+  record's ``counter`` only decides whether to write. When ``counter`` is
+  already saturated in that direction nothing is written.
 * Any branch with ``mispredict`` set and ``taken`` set, and either ``hit``
   clear or a type other than conditional: the branch is written to the L1 and
   L2 BTBs as a fill beat would write it (with the target's bits [44:2]).
@@ -436,11 +439,11 @@ block is followed by its target (the branch address bits [47:45] above the store
 the return stack for a return), else by ``line + 1`` at slot 0. A call pushes
 the address of the slot after the call, a return pops.
 
-Global history is 14 bits. It shifts in the predicted direction after each
-block whose hitting ways hold a conditional branch at or after
-``start_slot``: 1 when the block ends in a taken conditional branch, else 0.
-Blocks ending in another taken type, and blocks without a conditional branch,
-leave it unchanged.
+Global history is 14 bits. A block that ends in a taken conditional branch
+shifts in 1, and a block that ends in another taken type leaves it unchanged,
+whatever conditional branches come before. A block without a taken branch
+shifts in 0 when one of its hitting ways holds a conditional branch at or
+after ``start_slot``, and otherwise leaves it unchanged.
 
 Direction counters
 ~~~~~~~~~~~~~~~~~~
@@ -479,7 +482,9 @@ among the 32 lines most recently requested (the recent-request filter). A
 request consumes a credit and is written into the filter, replacing the
 oldest line. At most four missed lines wait for a credit; a miss that finds
 that queue full is dropped, since a prefetch is only a hint. Replies to
-probes made before a redirect are dropped.
+probes made before a redirect are dropped. A probe offered in the cycle of a
+redirect or the one after may belong to either epoch, and a missed line that
+already waits for a credit is still requested after a redirect.
 
 L2 prefetch request
 ~~~~~~~~~~~~~~~~~~~
@@ -543,7 +548,9 @@ status counter are separate reads and need not come from one snapshot.
    * - 0x10, 0x11
      - ``HIT_COUNT``
      - 0
-     - blocks queued from an L1 hit, low byte first (16 bits, wraps)
+     - blocks queued from an L1 hit, low byte first (16 bits, wraps); like
+       ``MISS_COUNT``, it counts blocks written into the queue, also those
+       that a redirect drops later
    * - 0x12, 0x13
      - ``MISS_COUNT``
      - 0
@@ -583,7 +590,8 @@ Resets
        the third rising edge of ``clk`` after ``rst_n`` rises (edge R): from
        R on, redirects are taken. The initialization sweep then writes all 256
        rows of the 16 SRAMs (256 cycles); ``fetch_fill_ready`` and
-       ``be_train_ready`` stay low until it ends, and the predictor starts at
+       ``be_train_ready`` stay low until it ends and rise between 256 and 260
+       cycles after R, and the predictor starts at
        the last redirect taken.
    * - ``ring_rst_n``
      - Returns the ring registers to their reset values and the ring to idle.

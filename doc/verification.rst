@@ -1,0 +1,310 @@
+Trumpeter-BPU verification
+==========================
+
+The top-level testbench ``trumpeter_bpu_tb`` drives the block only through its
+ports, as the core around it would, and checks every transfer against the
+interface specification. It was written from that document alone, without
+reading the RTL. Around the single ``dut`` instance it has four models of the
+neighbours and one reference model of the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - part
+     - what it does
+   * - fetch
+     - takes queue entries, discards those of an older epoch, fetches
+       ``miss`` entries and returns their fill beats from the program image,
+       answers probes in order from an instruction-cache tag model after 1 to
+       30 cycles
+   * - back end
+     - executes the synthetic program along its correct path, compares every
+       delivered instruction with that path, sends a redirect with the
+       corrected history and return-stack pointer after each mispredict,
+       sends training records, and sends the start redirect after every
+       core reset
+   * - L2
+     - holds each prefetch request for 4 to 400 cycles and then returns its
+       credit; it is reset with ``rst_n`` and returns nothing for requests made
+       before a core reset
+   * - ring master
+     - sends frames with hop count 0 (and 1, 2 and 255 to check forwarding),
+       reads registers back and checks every byte that leaves the block
+   * - reference model
+     - ``model/bpu_model.sv``: the L1 and L2 BTBs, counters, return stack,
+       the rules that tie one queue entry to the next, the recent-request
+       filter, credits, request numbers and the ring registers
+
+The synthetic program (``tb/bpu_program.sv``) is built from the run's seed. A
+main loop calls three levels of functions with loops, forward branches of
+several biases, indirect jumps, calls and returns, spread over about 1,500
+lines, with some functions 1,024 or 1,536 lines apart so that they meet in L1
+and L2 sets. Small directed regions sit beside it: straight lines for the hit
+stream, a chain of taken branches, lines that lose their L1 entries to a jump
+chain, pairs of lines that share an L2 row, cold lines for fills, and a call
+chain 20 deep. All lines lie in one window of 2\ :sup:`21` lines, so partial
+tags never alias two lines of the program. The address bits above the window
+are drawn from the run's name and seed, so that across the runs every bit of
+a line address, a target and a return address is seen at one and at zero.
+
+Checks
+------
+
+Every entry that fetch takes is checked in three ways. The structural checks
+hold at all times. The exact checks compare the entry with the model's lookup,
+but only where the model knows every table element that the lookup reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - check
+     - rule
+     - section
+   * - handshakes
+     - valid and data held until the transfer on ``fetch_q`` and
+       ``fetch_probe``, no transfer on any port at an edge in reset or during
+       initialization, ready back within 80 cycles after initialization
+     - Handshakes, Resets
+   * - epochs
+     - epochs never go back, at most one entry of an older epoch after a
+       redirect, ``first`` exactly on the first entry of an epoch, which
+       starts at the redirect's address with its history and pointer
+     - Queue entry, Redirect
+   * - one entry
+     - ``end_slot``, ``taken`` and ``taken_type`` follow from the entry's own way
+       fields, ``miss`` goes with source 2, no way hits in a source 2 or 3
+       entry
+     - Queue entry, Prediction
+   * - the next entry
+     - history shifted as the previous entry's way fields say, pointer moved
+       by a call or return, ``line + 1`` after a block without a taken branch,
+       refill of the same block after a ``miss`` entry and only after the last
+       beat of its fill
+     - Prediction, Queue entry
+   * - program
+     - every hit way names a branch of the program with its type, every
+       taken branch goes to a target of that branch, every return to an
+       address after a call
+     - Prediction
+   * - exact lookup
+     - source, way fields, counter values, taken slot and target equal the
+       model's lookup; a return goes to the model's top of stack whenever
+       the model knows that slot, whatever it knows of the BTBs
+     - Prediction, Direction counters, L2 BTB
+   * - probes
+     - probes in queue order, each within ``RUNAHEAD`` of fetch (``RUNAHEAD``
+       in force when the probe was raised), none while ``CONTROL.prefetch``
+       is 0, at most eight outstanding
+     - Prefetch
+   * - L2 requests
+     - each one for a missed probe of the current epoch, none for one of the
+       last 32 lines requested, numbered from 0 after each core reset, never
+       more outstanding than ``L2_CREDITS``, and a missed line that may wait
+       is asked for within 64 cycles while credits are free
+     - Prefetch, L2 prefetch request
+   * - ring
+     - every byte forwarded one ``ring_clk`` cycle later, hop count less one,
+       read data from the owned register, ``ring_out`` 0 in reset
+     - Configuration ring
+   * - status counters
+     - exact where the predictor waits for a fill and nothing was dropped,
+       lower bounds elsewhere, ``FILL_COUNT`` and ``REDIRECT_COUNT`` exact
+       whenever traffic has stopped
+     - Configuration ring
+
+The model knows a table element while no write to it can still be on its way.
+Fills and training records are applied to the model when the block takes
+them, and the elements they write become known again after the bench has
+held the predictor idle for 160 cycles (fetch stopped, so that the queue
+fills) and then sent a redirect. The refill entry after a fill proves that the
+fill's beats have landed. Blocks that a redirect drops may have looked up and
+refilled L1 ways and pushed the return stack without showing at the ports, so
+a redirect marks those elements unknown, except when the predictor was
+waiting for a fill that had not started. Tests that check tables exactly
+therefore drain the block first and then redirect it.
+
+Configuration writes reach the core at some point within 16 ``clk`` cycles
+plus three ``ring_clk`` cycles (47 cycles at 1.111 ns). Until then both the old
+and the new value are allowed. An entry is judged by every setting of
+``CONTROL.predict`` since its epoch began, because it may have waited in the
+queue since then.
+
+Runs
+----
+
+Every run starts with both resets at their minimum length and ends with
+``BENCH PASS`` as its last line. A failure prints ``BENCH FAIL``, the run, the
+cycle and the rule, and the run ends with ``$error``, so that the simulator's
+exit status shows it too. Each sub-test prints a ``SUBTEST`` line with its
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 18 18
+
+   * - run
+     - what it covers
+     - case
+     - section
+   * - ``workload``
+     - 12,000 cycles of the program from a cold start, then the measured
+       phases below, then mixed traffic for the power activity, ending with
+       exact ``FILL_COUNT`` and ``REDIRECT_COUNT`` (40,000 cycles in all)
+     - R2, b
+     - all
+   * - ``resets``
+     - core reset alone in mid-traffic with a ring read across it, ring
+       reset alone cutting a write frame and followed by a read in its first
+       cycle (prediction and prefetch, turned off before, must come back),
+       both together, the start redirect in each of the first four
+       cycles after the reset ends and one a cycle too early, four redirects
+       in those cycles, long resets, a core reset during initialization, fill
+       and training offered during every reset and initialization
+     - R6
+     - Resets, Redirect
+   * - ``random_start``
+     - the first reset from a random state of every flop and macro row (run
+       with random initial values), then traffic, a core reset and a ring
+       reset
+     - R3
+     - Resets
+   * - ``reset_sweep``
+     - a core reset asserted in each core cycle from the header of a
+       ``CONTROL`` write to past its arrival in the core (73 resets), then a
+       ring reset in each of those cycles; the core's prediction setting is
+       then read from the entries' source
+     -
+     - Resets, Configuration ring
+   * - ``redirects``
+     - mispredicts resolved 40 blocks after their block left the queue, an
+       entry waiting in the output register when a redirect is taken (also at
+       the edge where fetch takes it), a redirect in each cycle around an L2
+       lookup, and a redirect in each cycle around the last beat of a fill,
+       whose lines must then hit in the L1
+     - R1, R8, a
+     - Redirect, L2 BTB
+   * - ``fills``
+     - miss entries, fills and refills from a cold start, 72 beats offered
+       every cycle while lookups run (ready must fall, every line then hits),
+       lines sharing an L2 row filled in both orders and then found in the L2,
+       L2 hits of two lines with a taken branch in every way entered at each
+       of the 16 slots
+     - R4, b, c
+     - Fill beat, L2 BTB
+   * - ``prefetch``
+     - the recent-request filter with loops of 20 and 40 lines, probe order
+       for ``RUNAHEAD`` 0, 1, 3, 31 and 8, prefetch off, a probe taken at the
+       edge where fetch takes its block with the queue full, a redirect with
+       eight probes outstanding, ``L2_CREDITS`` changed in mid-traffic, a core
+       reset and a ring reset with requests outstanding, and 32 lines that
+       filled the filter in a chain's order missing again in that order after
+       a core reset, so that each is probed as its filter entry is the next to
+       be replaced
+     - R5, R7, R9
+     - Prefetch, L2 prefetch request
+   * - ``ring``
+     - reset values, writable bits, unknown addresses, hop counts,
+       back-to-back frames, a frame cut by a ring reset, a write during a core
+       reset, the latency of a write alone and after back-to-back writes,
+       status counters read where the predictor waits for a fill
+     -
+     - Configuration ring
+   * - ``training``
+     - counter steps and saturation against the model (records offered with
+       random gaps and junk on the bus between them), BTB writes by
+       mispredicted taken branches, records that change nothing, three
+       pending updates and one fill that must take no cycle from an L1-hit
+       stream, a record offered every cycle while lookups run, calls 20 deep
+       with return targets checked against the model's stack
+     - R2
+     - Training record, Direction counters
+   * - ``stress``
+     - 16 phases of random settings (ready rates, latencies, hit rates,
+       ``RUNAHEAD``, ``L2_CREDITS``, ``CONTROL``), with occasional resets
+     -
+     - all
+
+R9's clock gates are covered through their effect at the ports: the filter
+must let every line through again after a core reset, with credits to spare,
+within 64 cycles of its missed probe. The four-state reset
+simulation covers the rest of R3 and R9.
+
+Two rules come from *Trumpeter-BPU specification*, section Port arbitration,
+rather than from the interface: updates take lookup cycles only once the
+update queue is full, and fills only while the fill buffer is full. The
+``training`` run checks both with three pending updates and one fill during an
+L1-hit stream.
+
+Throughput figures
+------------------
+
+The ``workload`` run prints these figures. Each gap is counted between the
+edges at which fetch takes the two entries, with fetch ready in every cycle
+since the redirect that began the epoch. The queue then never holds more than
+the entry just written, so a gap at the port equals the gap between the two
+queue writes. No training record or fill beat may have been taken in the 64
+cycles before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 56 16
+
+   * - FIGURE
+     - measured on
+     - limit
+   * - ``hit_block_interval``
+     - 40 straight lines after a warm pass, no training (188 pairs of blocks)
+     - 1
+   * - ``taken_block_interval``
+     - a chain of 16 taken jumps, calls and returns after a warm pass
+     - 2
+   * - ``probe_interval``
+     - ``RUNAHEAD`` 16, queue filled with fetch and probes stopped, then probes
+       taken every cycle with replies after 1 or 2 cycles
+     - 1
+   * - ``l2_resume_cycles``
+     - lines whose L1 entries were taken by a jump chain, each after an L1-hit
+       block without a taken branch, so that the earlier block's queue write
+       falls in the cycle of the later block's L1 lookup
+     - 6
+   * - ``trained_block_rate_pct``
+     - 6,000 cycles of the program with fetch always ready, training every
+       conditional branch and every mispredict
+     -
+   * - ``training_records_per_100_blocks``
+     - the training rate of that window
+     -
+
+The bench fails when a limit is exceeded.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a point open, the bench takes the reading that
+a fetch unit needs, or accepts both:
+
+* A block that ends in a taken jump, call or return while its hit ways also
+  hold a conditional branch may leave the history unchanged or shift in 0.
+* An L2 hit is predicted on the four ways that refill the L1. The prediction
+  over all eight L2 ways is also accepted, and counted.
+* ``counter`` in a training record only decides whether a write is needed;
+  the step is taken from the counter as stored.
+* A waiting miss may still be requested after a redirect.
+* A no-branch entry (type 0) may report its way as hit or not.
+* A probe belongs to the epoch in which it was raised. Probes raised in the
+  two cycles after a redirect may be of either epoch and are not ordered.
+
+Running
+-------
+
+The bench is built with Verilator (``--binary --timing``) from ``tb/bench.f``
+and run from the project root, one run per ``+test=NAME``, with
+``+period_ns=1.111``. ``+seed=N`` changes the program and every random
+choice, ``+max_failures=N`` keeps going after a failure and ``+verbose=1`` (or
+2, with probes and requests) prints every transfer. All ten runs take about
+2 seconds of simulation together. The same file list runs in the four-state
+simulator, which starts every flop and macro row unknown. Together the runs
+reach every line of the RTL and every branch but the synchronizers' test-mode
+bypass, which functional runs hold off.
