@@ -204,37 +204,51 @@ three ``ring_clk`` cycles, or four when a synchronizer resolves late.
      - simulated worst
    * - ring data-byte edge to ``cfg``
      - 3 ``ring_clk`` + 4 ``clk``
-     - 24.4 ns (2 ``ring_clk`` + 4 ``clk``)
+     - 23.9 ns (2 ``ring_clk`` + 4 ``clk``)
+   * - first edge of a ring reset to the reset values in ``cfg``
+     - 3 ``ring_clk`` + 4 ``clk``
+     - 23.9 ns
    * - age of a status snapshot at a read
      - 8 ``ring_clk``
-     - 6.9 ``ring_clk``
+     - 5.8 ``ring_clk``
    * - end of a core reset to ``cfg`` reloaded
      - 4 ``ring_clk`` + 4 ``clk``
-     - 31 ns
+     - 29.4 ns
 
-The simulated figures come from random write and read frames at a ring period
-of 10.006 ns against the 1.11 ns core clock. The simulator has no metastability,
-so it never shows the extra synchronizer cycle of the bounds.
+The simulated figures are the worst seen in every testbench run and in 100
+seeds each of the stress, reset, reset sweep and ring runs, at a ring period of
+10 ns against the 1.111 ns core clock. The simulator has no metastability, so it
+never shows the extra synchronizer cycle of the bounds.
 
 Only the ring side of the handshake is reset. The core side (the acknowledge and
 its two synchronizers) follows the ring side's request and is not reset by
 ``rst_n``. A core reset can be as short as 8 ``clk`` cycles, which is less than
 one ``ring_clk`` cycle, so a handshake reset on the core side could change the
 acknowledge while the ring side is still copying the snapshot. Left alone, the
-handshake never notices a core reset: ``cfg`` returns to its reset values and
+handshake never notices a core reset. ``cfg`` returns to its reset values and
 takes the ring registers again at the first round after the reset ends, and the
 counters restart from 0 in the next snapshot.
 
-A ring reset holds the request at 0 and stops the ring side from copying. The
-core may still see one last toggle and copy a hold register that no longer
-changes. While the core sees the ring in reset (through a third synchronizer) it
-refreshes its snapshot every cycle, so the first snapshot copied after the reset
-is at most one ``ring_clk`` cycle old. The refresh stops within three ``clk``
-cycles of the end of the reset, a full ``ring_clk`` cycle before that first
-copy. When the ring reset ends, the first round carries the reset values into
-``cfg``. This relies on the minimum length of the ring reset (4 ``ring_clk``
-cycles), which leaves the core more than enough time to answer the request that
-the reset cleared.
+A ring reset works on the handshake like a write of the reset values at its
+first edge. For four ``ring_clk`` edges the rounds go on, and the hold register
+is loaded with the reset values, so the round that starts in those edges carries
+them into ``cfg`` within the bound of a write. A write just before the reset is
+therefore replaced in ``cfg`` within its own bound, by its value or by the reset
+values, instead of waiting for the end of the reset. From the fifth edge on the
+request is held at 0, which is also what brings the handshake out of its unknown
+state at power-up. When the reset ends, the next round carries the registers
+into ``cfg`` again.
+
+The ring side copies no snapshot while the ring is in reset, and the core, which
+sees the reset through a third synchronizer, refreshes its snapshot every cycle.
+The first ``ring_clk`` edge after the reset copies the snapshot without waiting
+for a round, because the acknowledge of the request that the reset cleared may
+still be on its way back. That copy is safe and at most one ``ring_clk`` cycle
+old. The refresh stops within three ``clk`` cycles of the end of the reset, a
+full ``ring_clk`` cycle before the copy, and the request has not changed since
+the fifth edge of the reset. This relies on the minimum length of the ring reset
+(4 ``ring_clk`` cycles), which keeps the synchronized reset low for at least six
+edges.
 
 Decisions
 ---------

@@ -3,7 +3,8 @@
 // configuration held still; the core copies it, holds a snapshot of its four
 // counters and toggles the acknowledge; the ring side copies the snapshot and
 // starts the next round. Only the ring side is reset, so a core reset, however
-// short, never cuts a round in two.
+// short, never cuts a round in two, and a ring reset stops the rounds only after
+// one of them has carried the reset values to the core.
 module bpu_config_sync
   import bpu_pkg::*;
 (
@@ -36,6 +37,8 @@ module bpu_config_sync
   logic        core_take;
   logic        ring_running;
   logic [63:0] status_hold;
+  logic [3:0]  reset_age;
+  logic        handshake_rst_n;
 
   // Ring side
   bpu_sync #(
@@ -49,8 +52,17 @@ module bpu_config_sync
 
   assign ring_turn = ring_ack == ring_request;
 
+  // A ring reset holds the request only from its fifth edge on. Rounds start
+  // at most four edges apart, so one starts in the first four with the reset
+  // values, and a write just before the reset does not wait for its end.
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    reset_age <= {reset_age[2:0], ring_rst_n};
+  end
+
+  assign handshake_rst_n = ring_rst_n | reset_age[3];
+
+  always_ff @(posedge ring_clk) begin
+    if (!handshake_rst_n) begin
       ring_request <= 1'b0;
     end else if (ring_turn) begin
       ring_request <= ~ring_request;
@@ -58,8 +70,17 @@ module bpu_config_sync
   end
 
   always_ff @(posedge ring_clk) begin
-    if (ring_rst_n & ring_turn) begin
+    if (handshake_rst_n & ring_turn) begin
       config_hold <= ring_config;
+    end
+  end
+
+  // The core refreshes its snapshot while the ring is in reset, so nothing is
+  // copied then. The first edge after the reset copies it without waiting for
+  // a round, because the acknowledge of the request that the reset cleared can
+  // still be on its way back.
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst_n & (ring_turn | !reset_age[0])) begin
       status_copy <= status_hold;
     end
   end
@@ -122,8 +143,9 @@ module bpu_config_sync
 
   // The snapshot also follows the counters while the ring is in reset, when
   // the ring side copies nothing, so its first copy after the reset is fresh.
-  // The ring side leaves reset a full ring_clk cycle before that copy, and
-  // the synchronizer stops the refresh within three clk cycles.
+  // The ring side leaves reset a full ring_clk cycle before that copy, the
+  // synchronizer stops the refresh within three clk cycles, and the request
+  // has not changed since the fifth edge of the reset.
   always_ff @(posedge clk) begin
     if (core_take | !ring_running) begin
       status_hold <= {redirect_count, fill_count, miss_count, hit_count};

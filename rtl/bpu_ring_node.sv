@@ -110,6 +110,6 @@ module bpu_ring_node
   end
 
   // The crossing samples the value after this edge, so a write is not one handshake late
-  assign ring_config = registers_next;
+  assign ring_config = ring_rst_n ? registers_next : CONFIG_RESET;
 
 endmodule
