@@ -187,6 +187,11 @@ that block with ``refill`` set. The refill block is queued five cycles after
 its last beat is taken when the macros are free, and six when the beats come
 back to back, since each beat holds the L2 macros for two cycles.
 
+Every beat that is in the buffer when a redirect is applied, or is taken in
+that cycle, is marked stale. It is still written to the BTBs but never
+restarts prediction, because it can wait in the buffer long enough for the
+epoch to wrap and match a later miss of its line.
+
 ``fetch_fill_ready`` is a flop. It is low during reset and initialization
 (and in the first cycle after it), and whenever the buffer would be full.
 

@@ -2,7 +2,8 @@
 // Every beat is written to one L1 way and, as a read-modify-write, to one L2
 // way, and the arbiter does both on one grant. The last beat of the block that
 // the predictor waits for restarts it one cycle after its grant, when the L2
-// write of that beat takes place.
+// write of that beat takes place. A redirect marks every beat already taken as
+// stale, and a stale beat is still written but never restarts.
 module bpu_fill
   import bpu_pkg::*;
 (
@@ -10,6 +11,7 @@ module bpu_fill
   input  logic                rst_n,
   input  logic                scan_en,
   input  logic                init_busy,
+  input  logic                ftq_flush,
 
   // Fill port
   input  logic                fetch_fill_valid,
@@ -43,6 +45,7 @@ module bpu_fill
   logic [3:0] count;
   logic [3:0] count_next;
   logic accept;
+  logic [DEPTH-1:0] stale;
   fill_beat_t head;
 
   assign accept = fetch_fill_valid & fetch_fill_ready;
@@ -83,6 +86,20 @@ module bpu_fill
     end
   end
 
+  // Stale beats. A flush marks every beat taken up to its own cycle, so that
+  // none of them can restart prediction. Such a beat can wait for hundreds of
+  // cycles while lookups hold the macros, long enough for the epoch to wrap
+  // and match a later miss of the same line.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale <= '0;
+    end else if (ftq_flush) begin
+      stale <= '1;
+    end else if (accept) begin
+      stale[write_pointer] <= 1'b0;
+    end
+  end
+
   // Head beat
   assign head = beat[read_pointer];
   assign fill_req = count != 4'd0;
@@ -97,7 +114,7 @@ module bpu_fill
     if (!rst_n) begin
       fill_restart <= 1'b0;
     end else begin
-      fill_restart <= fill_done & head.last & waiting & (head.line == wait_line) & (head.epoch == wait_epoch);
+      fill_restart <= fill_done & head.last & !stale[read_pointer] & waiting & (head.line == wait_line) & (head.epoch == wait_epoch);
     end
   end
 

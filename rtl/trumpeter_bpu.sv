@@ -330,6 +330,7 @@ module trumpeter_bpu
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .init_busy        (init_busy),
+    .ftq_flush        (ftq_flush),
     .fetch_fill_valid (fetch_fill_valid),
     .fetch_fill_ready (fetch_fill_ready),
     .fetch_fill_data  (fetch_fill_data),
