@@ -39,5 +39,10 @@ endef
 # the builder does not spend it on timing
 export CTS_ARGS := -max_skew 30
 
+# Hold repair after the clock tree's shift pass and in the ECO round: pad only
+# the ends that miss the margin, since by default the layout tool also pads
+# thousands of ends that meet it narrowly
+export HOLD_REPAIR_ARGS := -hold_missed_only
+
 # Simulation: compiles and runs at once, in four states
 SIMULATE = poppy sim
