@@ -1,12 +1,16 @@
 # Trumpeter-BPU build
 #
 #   make place OUTLINE=base|strip    the flow through detailed placement
-#   make cts route                   the later stages, as they stand
+#   make cts route eco final         clock tree, routing, the ECO round and the GDS
+#   make signoff                     everything from a clean checkout, the sign-off
+#                                    command and the layout's own checks
+#   make scan-check                  scan shift simulation of the final netlist
+#   make targets-final               floorplan, scan and layer targets of the routed layout
 #   make test                        what CI runs: sign-off's function checks, the flow and its checks
 #   make ci                          the flow's part of it, on the base outline
 #   make reset-check                 the four-state reset simulation and its deliberate fault
 #   make kept-pins                   pins of the two outlines compared
-#   make picture                     a PNG of the placed layout
+#   make picture                     a PNG of the routed layout
 #
 # FTQ_DEPTH=N synthesizes another queue depth than the RTL's default.
 
@@ -26,7 +30,8 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 export DESIGN PLATFORM_DIR RTL_FILES OUTLINE
 
 .DELETE_ON_ERROR:
-.PHONY: test bench reset-check synth floorplan pdn place cts route ci early equivalence targets targets-case kept-pins picture FORCE
+.PHONY: test bench reset-check synth floorplan pdn place cts route eco final ci early equivalence targets targets-case kept-pins picture \
+  signoff signoff-quick scan-check targets-final targets-final-case FORCE
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/floorplan.odb
@@ -34,6 +39,8 @@ pdn: $(LAYOUT_DIR)/pdn.odb
 place: $(LAYOUT_DIR)/placed.odb
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
+eco: $(LAYOUT_DIR)/eco.odb
+final: $(LAYOUT_DIR)/final.gds
 
 # Stages rerun when the content of an input or a setting changes, not its
 # date: each stage depends on a list of hashes that is rewritten only when it
@@ -54,7 +61,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(SYNTHESIZE) $(DESIGN) $(SYNTH_DIR) $(FTQ_DEPTH) > $(SYNTH_DIR)/synth.log 2>&1
 
 # Layout stages, one folder for each outline
-LAYOUT_COMMON := flow/setup.tcl constraints/func.sdc tools/tools.mk
+LAYOUT_COMMON := flow/setup.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk
 
 $(LAYOUT_DIR)/floorplan.sha: $(NETLIST) FORCE
 	$(call inputs,$(NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl,OUTLINE=$(OUTLINE))
@@ -90,6 +97,45 @@ $(LAYOUT_DIR)/route.sha: $(LAYOUT_DIR)/cts.odb FORCE
 $(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.sha
 	START=$(LAYOUT_DIR)/cts.odb SDC=constraints/func.sdc RESULTS=$(LAYOUT_DIR) \
 	  $(LAYOUT) flow/route.tcl > $(LAYOUT_DIR)/route.log 2>&1
+
+# ECO round on the router's own extraction
+$(LAYOUT_DIR)/eco.sha: $(LAYOUT_DIR)/route.odb FORCE
+	$(call inputs,$(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.spef $(LAYOUT_COMMON) flow/eco.tcl,)
+
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.sha
+	START=$(LAYOUT_DIR)/route.odb SPEF=$(LAYOUT_DIR)/route.spef SDC=constraints/func.sdc RESULTS=$(LAYOUT_DIR) \
+	  $(LAYOUT) flow/eco.tcl > $(LAYOUT_DIR)/eco.log 2>&1
+
+# Final layout: the ECO round's database, DEF and netlist, and the GDS merged
+# from the DEF with the kit's cell layouts
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/eco.odb
+	cp $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/final.odb
+	cp $(LAYOUT_DIR)/eco.v $(LAYOUT_DIR)/final.v
+	cp $(LAYOUT_DIR)/eco.def $@
+	for mode in func shift; do \
+	  START=$(LAYOUT_DIR)/final.odb MODE=$$mode SDC=constraints/func.sdc RESULTS=$(LAYOUT_DIR) \
+	    $(LAYOUT) flow/report.tcl > $(LAYOUT_DIR)/report_$$mode.log 2>&1 || exit 1; \
+	done
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd layout_def=$< -rd gds_out=$@ -rd platform=$(PLATFORM_DIR) \
+	  > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -5 $(LAYOUT_DIR)/gds.log; exit 1; }
+
+# Sign-off of one outline, then the layout's own checks; every part runs, and
+# the target fails if any part does
+SIGNOFF_OUT := $(BUILD)/signoff/full$(if $(filter-out base,$(OUTLINE)),-$(OUTLINE))
+signoff: final
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -D outline=$(OUTLINE) --out $(SIGNOFF_OUT) || status=1; \
+	for check in targets-final targets-final-case targets-case scan-check kept-pins; do \
+	  $(MAKE) --no-print-directory $$check OUTLINE=$(OUTLINE) || status=1; \
+	done; \
+	exit $$status
+
+# Slack and electrical rules alone, between layouts
+signoff-quick: final
+	signoff run signoff/$(DESIGN).toml -D outline=$(OUTLINE) --only slack,electrical \
+	  --out $(BUILD)/signoff/quick$(if $(filter-out base,$(OUTLINE)),-$(OUTLINE))
 
 # What CI runs on every landing
 test: bench reset-check ci
@@ -131,6 +177,24 @@ targets: $(LAYOUT_DIR)/placed.odb
 	  || { grep MISS $(LAYOUT_DIR)/targets.log | head -20; exit 1; }
 	tail -1 $(LAYOUT_DIR)/targets.log
 
+# The same targets on the routed layout, with its wires' layers
+targets-final: $(LAYOUT_DIR)/final.def
+	LAYOUT_DB=$(LAYOUT_DIR)/final.odb $(LAYOUT_QUERY) flow/checks/targets.tcl > $(LAYOUT_DIR)/targets_final.log 2>&1 \
+	  || { grep MISS $(LAYOUT_DIR)/targets_final.log | head -20; exit 1; }
+	tail -1 $(LAYOUT_DIR)/targets_final.log
+
+# On the routed layout they must find each fault of
+# tests/cases/broken_routed_targets.tcl
+targets-final-case: $(LAYOUT_DIR)/final.def
+	LAYOUT_DB=$(LAYOUT_DIR)/final.odb BROKEN_DB=$(LAYOUT_DIR)/broken_final.odb \
+	  $(LAYOUT_QUERY) tests/cases/broken_routed_targets.tcl > $(LAYOUT_DIR)/broken_final.log 2>&1
+	! LAYOUT_DB=$(LAYOUT_DIR)/broken_final.odb $(LAYOUT_QUERY) flow/checks/targets.tcl > $(LAYOUT_DIR)/broken_final_targets.log 2>&1
+	grep -q 'MISS: [0-9]* of [0-9]* cells are SLVT' $(LAYOUT_DIR)/broken_final_targets.log
+	grep -q 'MISS: utilization' $(LAYOUT_DIR)/broken_final_targets.log
+	grep -q 'MISS: .* lies in the keep-out' $(LAYOUT_DIR)/broken_final_targets.log
+	grep -q 'MISS: .* has a wire or via on M8' $(LAYOUT_DIR)/broken_final_targets.log
+	@echo "the target checks found each fault of the broken routed layout"
+
 # The target checks must find each fault of tests/cases/broken_targets.tcl
 targets-case: $(LAYOUT_DIR)/placed.odb
 	LAYOUT_DB=$(LAYOUT_DIR)/placed.odb BROKEN_DB=$(LAYOUT_DIR)/broken.odb \
@@ -140,6 +204,26 @@ targets-case: $(LAYOUT_DIR)/placed.odb
 	grep -q 'MISS: .* stands MX' $(LAYOUT_DIR)/broken_targets.log
 	grep -q 'MISS: chain [0-9]* does not end' $(LAYOUT_DIR)/broken_targets.log
 	@echo "the target checks found each fault of the broken layout"
+
+# Scan shift through every chain of the final netlist, with cell models made
+# from the kit's Liberty; it must also fail on the netlist whose chain
+# tests/cases/broken_scan_chain.py cuts
+SCAN_DIR := $(LAYOUT_DIR)/scan
+SCAN_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_L.sv
+CELL_LIBERTY = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_*.lib) \
+  $(foreach group,INVBUF SIMPLE AO OA,$(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib.gz)))
+SCAN_RUN = $(SIMULATE) $(SCAN_DIR)/cells.v $(SCAN_MODELS) $(1) tests/scan/scan_shift_tb.sv --top scan_shift_tb \
+  $$(awk '{printf "+chain%d=%d ", $$1, $$2}' $(LAYOUT_DIR)/scan_chains.txt) \
+  +scan_flops=$$(grep -c '^ *SDFH' $(LAYOUT_DIR)/final.v)
+scan-check: $(LAYOUT_DIR)/final.def
+	@mkdir -p $(SCAN_DIR)
+	python3 tests/scan/cell_models.py $(LAYOUT_DIR)/final.v $(SCAN_DIR)/cells.v $(CELL_LIBERTY) > $(SCAN_DIR)/models.log
+	$(call SCAN_RUN,$(LAYOUT_DIR)/final.v) > $(SCAN_DIR)/good.log 2>&1 || { grep MISS $(SCAN_DIR)/good.log | head; tail -3 $(SCAN_DIR)/good.log; exit 1; }
+	grep 'SCAN-SHIFT PASS' $(SCAN_DIR)/good.log
+	python3 tests/cases/broken_scan_chain.py $(LAYOUT_DIR)/final.v $(SCAN_DIR)/broken.v > $(SCAN_DIR)/broken_netlist.log
+	! $(call SCAN_RUN,$(SCAN_DIR)/broken.v) > $(SCAN_DIR)/broken.log 2>&1
+	grep -q 'SCAN-SHIFT FAIL' $(SCAN_DIR)/broken.log
+	@echo "scan shift passes, and fails on the cut chain"
 
 # East, west and north pins of the two outlines in the same place, south
 # pins in the same order and offsets; the comparison must find the pin that
@@ -153,8 +237,8 @@ kept-pins:
 	! tclsh flow/checks/kept_pins.tcl $(BUILD)/base/placed.def $(BUILD)/strip/moved_pin.def > $(BUILD)/strip/moved_pin_check.log
 	grep -q 'MISS: fetch_q_data\[73\] differs' $(BUILD)/strip/moved_pin_check.log
 
-# Picture of the placed layout
-picture: $(LAYOUT_DIR)/placed.odb
-	LAYOUT_DEF=$(LAYOUT_DIR)/placed.def PICTURE=$(LAYOUT_DIR)/placed.png PICTURE_RESOLUTION=0.2 \
+# Picture of the routed layout
+picture: $(LAYOUT_DIR)/final.def
+	LAYOUT_DEF=$(LAYOUT_DIR)/final.def PICTURE=$(LAYOUT_DIR)/final.png PICTURE_RESOLUTION=0.2 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
-	convert $(LAYOUT_DIR)/placed.png -dither None -colors 8 -strip doc/layout_$(OUTLINE).png
+	convert $(LAYOUT_DIR)/final.png -dither None -colors 8 -strip doc/layout_$(OUTLINE).png

@@ -19,6 +19,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # scan flops and leaves the clock gates to their enables; the shift mode times
 # the other value.
 set_case_analysis 0 [get_ports scan_en]
+# scan_mode is low in functional use, which gives the resets to their
+# synchronizers; only test mode hands them to the pins.
+set_case_analysis 0 [get_ports scan_mode]
 
 # Drivers and loads of the neighbours
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

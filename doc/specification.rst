@@ -481,11 +481,23 @@ it is the block's share, measured from its M9 pins, and the chip's drop down
 to those pins adds to it.
 
 The limit is 17.5 mV at the typical corner's 0.7 V, where the grid check runs.
-The macros draw 8 x 1.5 mW + 8 x 2.5 mW = 32 mW, about 46 mA at 0.7 V. The
-standard cells' power is pending until the workload run on the routed netlist
-gives it. The grid is fed at the chip's bump positions, not over each strap.
-The requirements give no bump pitch, so the drop figure stays pending until the
-chip's bump positions are known.
+The macros are given 8 x 1.5 mW + 8 x 2.5 mW = 32 mW on top of their Liberty
+power. The workload on the routed netlist gives about 78 mW for the whole
+block, 73 mW of it in the macros, so about 110 mA flows in each rail, most of
+it into the macros' M4 supply pins.
+
+The grid is fed at the chip's bumps, not over each strap along its length.
+The requirements give no bump pitch, so we assume bumps at a 40 um pitch in
+rows 40 um apart, starting 20 um above the south edge, with VDD and VSS
+alternating along each row and none over the keep-out. Along each row the
+chip's redistribution layer runs a bar for each rail, VDD 4 um below the
+row's centre line and VSS 4 um above it, and ties every M9 strap of that rail
+to the row's bumps. The block is therefore fed where these bars cross its
+straps, four times along each strap, and the sign-off configuration lists
+those points. Bumps alone, each feeding only the straps under its pad, leave
+most straps to draw through the rails (a drop of 38%), so the block relies
+on the bars. A coarser row pitch in the chip moves the drop figure, which
+must then be checked again.
 
 Sign-off
 --------
@@ -500,10 +512,13 @@ Our own scripts cover what it does not measure:
 ======================  ==================================================
 check                   passes when
 ======================  ==================================================
-scan shift simulation   a pattern shifted through each of the 20 chains
-                        comes out unchanged after as many cycles as the
-                        chain has flops, no chain has more than 600, and
-                        chain 19 holds only ring-domain flops
+scan shift simulation   a random pattern shifted through each of the 20
+                        chains of the final netlist comes out after as many
+                        cycles as the chain has flops, inverted where that
+                        count is odd (the scan flop has an inverting output
+                        only), no chain has more than 600 flops, every scan
+                        flop is on a chain, and chain 19 shifts with
+                        ``ring_clk`` alone, the others with ``clk`` alone
 reset simulation        in four states from an all-unknown start, no
                         control output (valids, readies, ``ring_out``,
                         ``scan_out``) is unknown after each reset ends
@@ -513,13 +528,18 @@ utilization, outline    the base starts at 50% and 1.6:1, the strip at 56%
                         and sites (0.5 percentage points, 1% of the ratio)
 keep-out                no cell, macro or pin inside the northeast 20 um
                         square
+routing layers          signal and clock wires and vias on M1 to M7 only,
+                        supply straps on M1, M2, M8 and M9
 pin sides               each port lies on its edge of the Pins table
 kept edges              east, west and north pins have identical positions
                         and layers in both outlines, south pins the same
                         order and x offsets
 ======================  ==================================================
 
-There is no hierarchy, so no flat timing across levels is needed. CI runs the
+The block is one flat level with no hardened partition inside it, so timing
+is already flat and the check of flat timing across a hierarchy does not
+apply. The floorplan, scan and layer scripts run on the placed and on the
+routed layout, and the scan shift simulation on the final netlist. CI runs the
 lock, design and bench checks, the flow through global placement with
 equivalence of its netlist, the early sign-off on the placed design, and a
 script that holds the placed design to the floorplan and scan targets. ``make

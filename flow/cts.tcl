@@ -40,6 +40,19 @@ set macros [get_cells -filter "ref_name =~ fakeram_*" *]
 report_clock_latency > $results/cts_latency.txt
 report_checks -path_delay min -scenes ff -digits 1 -to [get_pins -of_objects $macros -filter "direction == input"] >> $results/cts_worst.txt
 
+# Shift mode
+# Test mode hands the reset pins past their synchronizers to the same reset
+# trees, and the scan inputs reach the first flop of each chain, paths that
+# the functional constraints leave out. Both are repaired under the shift
+# constraints, which replace the functional ones for the rest of this stage.
+read_constraints constraints/shift.sdc shift
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10 {*}$hold_options
+detailed_placement
+check_placement
+report_worst_slack -max -digits 1 > $results/cts_shift_timing.txt
+report_worst_slack -min -digits 1 >> $results/cts_shift_timing.txt
+
 write_db $results/cts.odb
 write_def $results/cts.def
 write_verilog $results/cts.v

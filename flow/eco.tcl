@@ -1,5 +1,6 @@
 # One round of repair on the routed layout, from extracted parasitics
-# SPEF names a file of sign-off's parasitics for the slow corner.
+# SPEF names the routed layout's parasitics. The kit has one set of wire
+# values, so the same file serves the slow and the fast corner.
 
 set start $::env(START)
 set ::clock_tree_built 1
@@ -10,8 +11,12 @@ set results $::env(RESULTS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 read_spef -corner ss $::env(SPEF)
+read_spef -corner ff $::env(SPEF)
 
-# Only new and resized cells move: the others are locked around legalization
+# Only new and resized cells move: the others are locked around legalization.
+# Hold repair pads only the ends that miss its margin (the tool settings'
+# options), since otherwise it also pads thousands that meet it narrowly
+# (2,428 buffers for 15 ends, and 1,549 more in shift).
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
@@ -23,7 +28,17 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 {*}$hold_options
+
+# Shift mode
+# The scan inputs are asynchronous in function, but timed with a hold check
+# in shift, where they reach the first flop of each chain over a short wire,
+# and test mode hands the reset pins to the reset trees. Both are repaired
+# once more under the shift constraints, which replace the functional ones
+# for the rest of this stage.
+read_constraints constraints/shift.sdc shift
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10 {*}$hold_options
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -45,3 +60,4 @@ check_placement
 write_db $results/eco.odb
 write_def $results/eco.def
 write_verilog $results/eco.v
+

@@ -60,9 +60,11 @@ foreach centre $centres {
 }
 
 # Vias: rails to each other and M9 down to the rails. The cut pitch keeps the
-# V6 and V8 arrays of the stacks at the rule deck's spacing.
+# V6 and V8 arrays of the stacks at the rule deck's spacing. Six columns keep
+# each stack's M7 landing at 0.60 um across, under the deck's largest M7
+# width of 0.64 um; a stack as wide as the 1.6 um strap breaks it (M7.W.2).
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 6
 
 # M8 straps over the macros
 # M8 runs along the rails, and a stack from a rail up to M9 cannot pass an M8
@@ -92,7 +94,7 @@ foreach inst [$block getInsts] {
 
 # Macros: M9 down to their M4 supply pins
 define_pdn_grid -name macros -macro -cells {fakeram_.*} -voltage_domains CORE -grid_over_boundary
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_columns 6
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
 
 pdngen -failed_via_report $::env(RESULTS)/pdn_failed_vias.txt

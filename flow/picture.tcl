@@ -8,9 +8,10 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(LAYOUT_DEF)
 
-# Cells, macros, pins and the top straps; rails and the lower layers hide the cells
+# Cells, macros, pins, the top signal layer (M7) and the top straps; rails
+# and the lower layers hide the cells
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer {M1 M2 M3 M4 M5 M6 M8 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list "Layers/$layer" false]
 }
 lappend options -display_option {"Misc/Instances/names" false}

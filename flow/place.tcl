@@ -76,7 +76,9 @@ lappend chains [serpentine $ring_flops]
 # Scan outputs are gated by scan_en, so they stay low in functional use. The
 # constant that the RTL drives there goes.
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set chain_index 0
+set chain_file [open $results/scan_chains.txt w]
 foreach chain $chains {
   for {set last [expr {[llength $chain] - 1}]} {[first_stage [lindex $chain $last]]} {incr last -1} {}
   set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
@@ -94,15 +96,26 @@ foreach chain $chains {
     }
   }
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain_index"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain_index"]
   [$gate findITerm A] connect $scan_enable
   [$gate findITerm B] connect $net
-  [$gate findITerm Y] connect $port_net
+  [$gate findITerm Y] connect $gated_net
   $gate setLocation {*}[[lindex $chain end] getLocation]
   $gate setPlacementStatus PLACED
 
+  # The port buffers below leave out outputs that case analysis holds
+  # constant, as scan_en holds these, so each gets its buffer here.
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain_index"]
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation {*}[[lindex $chain end] getLocation]
+  $buffer setPlacementStatus PLACED
+
   puts "place: chain $chain_index holds [llength $chain] flops"
+  puts $chain_file "$chain_index [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
   incr chain_index
 }
+close $chain_file
 
 # Constants whose port buffers went with the scan outputs
 foreach inst [$block getInsts] {
@@ -119,6 +132,11 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
+
+# Port buffers
+# Every switching port gets a buffer of its own, so that the neighbour's load
+# and drive see one cell, not the logic behind it.
+buffer_ports -inputs -outputs
 
 # Electrical repair and legal placement
 # scan_en is held by case analysis in this mode, so its tree needs -case_ports.

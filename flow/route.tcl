@@ -9,7 +9,9 @@ set results $::env(RESULTS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-global_route -congestion_iterations 50 -congestion_report_file $results/congestion.rpt
+# Without -allow_congestion the router stops on any overflow left, so a
+# layout that goes on to detailed routing has none
+global_route -congestion_iterations 50 -congestion_report_file $results/congestion.rpt -verbose
 
 # Repair on global routes, then route the changed nets again
 global_route -start_incremental

@@ -40,8 +40,12 @@ if {[file extension $start] eq ".odb"} {
 
 # Constraints. A query in them that matches nothing stops the flow, since the
 # constraint that uses it would quietly do nothing. After the clock tree the
-# stage sets ::clock_tree_built and reads them again.
-proc read_constraints {} {
+# stage sets ::clock_tree_built and reads them again. A mode name reads the
+# file as that mode, which replaces the constraints read before.
+proc read_constraints {{sdc ""} {mode ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(SDC)
+  }
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
     rename ::$query ::${query}_as_is
@@ -53,13 +57,23 @@ proc read_constraints {} {
       return $found
     }]
   }
-  read_sdc $::env(SDC)
+  if {$mode eq ""} {
+    read_sdc $sdc
+  } else {
+    read_sdc -mode $mode $sdc
+  }
   foreach query $queries {
     rename ::$query {}
     rename ::${query}_as_is ::$query
   }
 }
 read_constraints
+
+# Options of the late hold repairs, from the tool settings
+set hold_options {}
+if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
+  set hold_options $::env(HOLD_REPAIR_ARGS)
+}
 
 # Wire values of the platform. M8 and M9 carry only the supply, but the power
 # grid analysis stops without their resistance.

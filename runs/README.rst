@@ -19,3 +19,14 @@ Records:
 - ``placement.rst``: first placement of both outlines, loop and L2 paths, checks
 - ``power_grid.rst``: why M8 lies only over the macros
 - ``clock_tree_and_route_trial.rst``: SRAM clock pins on the tree, first route
+- ``back_end_base.rst``: the base outline from placement to GDS, scan shift
+  check, shift-mode repair, ECO hold padding, power-grid vias
+- ``signoff_base.rst``: the full sign-off runs of the base outline, their
+  failing items, fixes and final figures
+
+``signoff.csv`` holds the figures of the last full sign-off run of each
+outline, written by the sign-off command's ``--record``. Runs named
+``*-signoff`` are the layout that run judged; its own figures are in the row
+``signoff-base``, from the sign-off command's timing at SS (setup) and FF
+(hold).
+

@@ -19,3 +19,13 @@ cts-base,clock tree,163.2,0.0,10.0,,,5644.4,32716
 cts-strip,clock tree,106.4,0.0,10.0,,,5656.2,32809
 cts-d32,clock tree,124.4,0.0,10.0,,,6232.7,35996
 route-base,route,131.6,0.0,5.1,,0,5791.2,35232
+synth-signoff,synthesis,-90.8,-11694.3,,,,4269.2,25339
+place-base-signoff,placement,53.0,0.0,,,,5665.0,28850
+cts-base-signoff,clock tree,155.2,0.0,10.0,,,6198.0,36153
+route-base-signoff,route,127.4,0.0,8.0,0,0,6390.1,38997
+eco-base-signoff,eco,127.4,0.0,10.1,0,0,6391.6,39022
+place-strip-signoff,placement,33.6,0.0,,,,5674.6,29033
+cts-strip-signoff,clock tree,129.0,0.0,10.0,,,6210.6,36069
+route-strip-signoff,route,111.9,0.0,7.9,0,0,6403.1,38897
+eco-strip-signoff,eco,110.0,0.0,10.2,0,0,6404.4,38920
+signoff-base,sign-off,123.8,0.0,9.6,,0,6391.6,39022

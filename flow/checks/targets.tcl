@@ -1,4 +1,4 @@
-# Floorplan and scan targets of a placed layout; exits 1 on any miss
+# Floorplan, scan and layer targets of a placed or routed layout; exits 1 on any miss
 
 read_db $::env(LAYOUT_DB)
 source flow/scan.tcl
@@ -27,7 +27,7 @@ set core_height [um [$core dy]]
 
 # Outline and utilization
 # Cells added by placement (repair buffers) may raise the starting figure by a
-# few points, never lower it.
+# few points, never lower it. Fill and decap cells are not counted.
 set target [expr {$outline eq "strip" ? 0.56 : 0.50}]
 set aspect [expr {$outline eq "strip" ? 1.6 * 0.56 / 0.50 : 1.6}]
 set cell_area 0.0
@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getType] ne "CORE_WELLTAP"} {
+  } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
     set cell_area [expr {$cell_area + $area}]
     incr cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
@@ -300,6 +300,30 @@ if {[[$tech findRoutingLayer [$block getMinRoutingLayer]] getName] ne "M2" ||
     [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName] ne "M7"} {
   miss "signal layers are not M2 to M7"
 }
+# On a routed layout, every signal and clock wire and via lies between M1 and M7
+set top_signal_level [[$tech findLayer M7] getRoutingLevel]
+set shape [odb::dbShape]
+set routed_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  incr routed_nets
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set layer [[$shape getTechVia] getTopLayer]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    if {[$layer getRoutingLevel] > $top_signal_level} {
+      miss "[$net getName] has a wire or via on [$layer getName]"
+      break
+    }
+  }
+}
+
 foreach net {VDD VSS} {
   foreach wire [[$block findNet $net] getSWires] {
     foreach box [$wire getWires] {
@@ -313,6 +337,6 @@ foreach net {VDD VSS} {
   }
 }
 
-puts [format "targets %s: utilization %.2f%%, core %.2f x %.2f um, %d cells (%d SLVT), %d macros, %d misses" \
-  $outline [expr {100 * $utilization}] $core_width $core_height $cells $slvt_cells [llength $macros] $misses]
+puts [format "targets %s: utilization %.2f%%, core %.2f x %.2f um, %d cells (%d SLVT), %d macros, %d routed nets, %d misses" \
+  $outline [expr {100 * $utilization}] $core_width $core_height $cells $slvt_cells [llength $macros] $routed_nets $misses]
 exit [expr {$misses > 0}]
