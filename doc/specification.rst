@@ -403,15 +403,19 @@ and the strip keeps W and takes H x 50/56, which gives 56%.
 item                       base                    strip
 =========================  ======================  ======================
 macro area                 16,854 um2              16,854 um2
-standard-cell area C       pending (synthesis)     pending (synthesis)
-starting utilization       50%                     56%
-core, with C = 7,000 um2   276 x 173 um (1.6:1)    276 x 154 um
+standard-cell area C       5,319 um2               5,319 um2
+starting utilization       49.94%                  56.02%
+core                       266.54 x 166.59 um      266.54 x 148.50 um
+die                        270.86 x 170.91 um      270.86 x 152.82 um
 =========================  ======================  ======================
 
-The 7,000 um2 is the plan's estimate for about 55,000 cells. The 8,700 scan
-flops alone take about 3,200 um2 (``SDFHx1`` is 0.36 um2). The floorplan
-script computes the box from the synthesized area and rounds it to whole rows
-and sites.
+C is the area of the frozen netlist with every flop replaced by its scan flop
+(4,269 um2 of standard cells as synthesized, 25,236 cells at ``FTQ_DEPTH`` =
+32), from the floorplan step of the full sign-off run of the base outline
+(``runs/signoff_base.rst``). The floorplan script computes the box from that
+area and rounds it to whole rows and sites, so the base core is 1.60:1. The
+plan had estimated 7,000 um2 for about 55,000 cells; the design came out at
+about 39,000 cells after layout, so the same macro area gives a smaller core.
 
 Arrangement
 ~~~~~~~~~~~
@@ -543,6 +547,16 @@ routed layout, and the scan shift simulation on the final netlist. CI runs the
 lock, design and bench checks, the flow through global placement with
 equivalence of its netlist, the early sign-off on the placed design, and a
 script that holds the placed design to the floorplan and scan targets. ``make
-signoff`` rebuilds both outlines from a clean checkout and runs the command and
-these scripts. Each miss stands in ``signoff/pending`` with its figure until
+signoff OUTLINE=base`` (or ``strip``) rebuilds that outline from a clean
+checkout and runs the command and these scripts. Each miss stands in ``signoff/pending`` with its figure until
 that run passes.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0842ac1 (the fill-buffer fix that followed the
+first full sign-off run). The frozen netlist has 25,236 cells and 4,269 um2 of
+standard cells at synthesis, beside the 16,854 um2 of the 16 macros, and gives
+the base outline above (core 266.54 x 166.59 um, die 270.86 x 170.91 um) at
+49.94% starting utilization and 1.60:1. A later RTL change needs a reason from
+a report, a review or a failing test, and its commit says which.
