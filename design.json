@@ -67,7 +67,8 @@
       "+test=prefetch",
       "+test=ring",
       "+test=training",
-      "+test=stress"
+      "+test=stress",
+      "+test=stress +seed=48"
     ]
   },
   "spec": "doc/specification.rst",

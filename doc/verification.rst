@@ -111,7 +111,9 @@ but only where the model knows every table element that the lookup reads.
    * - status counters
      - exact where the predictor waits for a fill and nothing was dropped,
        lower bounds elsewhere, ``FILL_COUNT`` and ``REDIRECT_COUNT`` exact
-       whenever traffic has stopped
+       whenever traffic has stopped, and a ``REDIRECT_COUNT`` read while
+       redirects go on returns a value held within the last 12 ``ring_clk``
+       cycles
      - Configuration ring
 
 The model knows a table element while no write to it can still be on its way.
@@ -126,10 +128,13 @@ waiting for a fill that had not started. Tests that check tables exactly
 therefore drain the block first and then redirect it.
 
 Configuration writes reach the core at some point within 16 ``clk`` cycles
-plus three ``ring_clk`` cycles (47 cycles at 1.111 ns). Until then both the old
-and the new value are allowed. An entry is judged by every setting of
-``CONTROL.predict`` since its epoch began, because it may have waited in the
-queue since then.
+plus three ``ring_clk`` cycles (44 cycles at 1.111 ns, rounded up to whole
+``clk`` cycles), counted from the ``ring_clk`` edge that takes the write's own
+data byte. Until then both the old and the new value are allowed. Where other
+frames are queued ahead of a write, the bench still counts from that write's
+data byte, not from the first write of the queue. An entry is judged by every
+setting of ``CONTROL.predict`` since its epoch began, because it may have
+waited in the queue since then.
 
 Runs
 ----
@@ -172,7 +177,7 @@ figures.
      - Resets
    * - ``reset_sweep``
      - a core reset asserted in each core cycle from the header of a
-       ``CONTROL`` write to past its arrival in the core (73 resets), then a
+       ``CONTROL`` write to past its arrival in the core (70 resets), then a
        ring reset in each of those cycles; the core's prediction setting is
        then read from the entries' source
      -
@@ -190,7 +195,8 @@ figures.
        every cycle while lookups run (ready must fall, every line then hits),
        lines sharing an L2 row filled in both orders and then found in the L2,
        L2 hits of two lines with a taken branch in every way entered at each
-       of the 16 slots
+       of the 16 slots, and an L2 hit that ends in a return, which must go on
+       after its call
      - R4, b, c
      - Fill beat, L2 BTB
    * - ``prefetch``
@@ -207,16 +213,21 @@ figures.
    * - ``ring``
      - reset values, writable bits, unknown addresses, hop counts,
        back-to-back frames, a frame cut by a ring reset, a write during a core
-       reset, the latency of a write alone and after back-to-back writes,
-       status counters read where the predictor waits for a fill
+       reset, the latency of a write alone and after back-to-back writes, the
+       latency of a write in the first cycle after a ring reset (with one and
+       with two writes before the reset), status reads while the count moves
+       and across a ring reset, status counters read where the predictor
+       waits for a fill
      -
      - Configuration ring
    * - ``training``
      - counter steps and saturation against the model (records offered with
        random gaps and junk on the bus between them), BTB writes by
        mispredicted taken branches, records that change nothing, three
-       pending updates and one fill that must take no cycle from an L1-hit
-       stream, a record offered every cycle while lookups run, calls 20 deep
+       pending counter updates, three pending BTB writes and one fill that
+       must take no cycle from an L1-hit stream, 160 records offered every
+       cycle while lookups run (each moves a counter of its own, and every one
+       of those counters is then checked against the model), calls 20 deep
        with return targets checked against the model's stack
      - R2
      - Training record, Direction counters
@@ -225,6 +236,12 @@ figures.
        ``RUNAHEAD``, ``L2_CREDITS``, ``CONTROL``), with occasional resets
      -
      - all
+   * - ``stress`` with ``+seed=48``
+     - the same phases from another seed, which leaves a stale fill beat in
+       the fill buffer across eight redirects, so that the epoch wraps and a
+       new miss on the same line must not restart on it
+     - c
+     - Fill beat, Redirect
 
 R9's clock gates are covered through their effect at the ports: the filter
 must let every line through again after a core reset, with credits to spare,
@@ -234,8 +251,10 @@ simulation covers the rest of R3 and R9.
 Two rules come from *Trumpeter-BPU specification*, section Port arbitration,
 rather than from the interface: updates take lookup cycles only once the
 update queue is full, and fills only while the fill buffer is full. The
-``training`` run checks both with three pending updates and one fill during an
-L1-hit stream.
+``training`` run checks both with three counter updates, three BTB writes and
+one fill during an L1-hit stream. The stream is first run until every one of
+its lines hits again, because a miss leaves idle cycles in which an update
+may be done without taking anything.
 
 Throughput figures
 ------------------
@@ -303,8 +322,8 @@ The bench is built with Verilator (``--binary --timing``) from ``tb/bench.f``
 and run from the project root, one run per ``+test=NAME``, with
 ``+period_ns=1.111``. ``+seed=N`` changes the program and every random
 choice, ``+max_failures=N`` keeps going after a failure and ``+verbose=1`` (or
-2, with probes and requests) prints every transfer. All ten runs take about
-2 seconds of simulation together. The same file list runs in the four-state
+2, with probes and requests) prints every transfer. All runs take about
+4 seconds of simulation together. The same file list runs in the four-state
 simulator, which starts every flop and macro row unknown. Together the runs
 reach every line of the RTL and every branch but the synchronizers' test-mode
 bypass, which functional runs hold off.

@@ -488,6 +488,11 @@ module trumpeter_bpu_tb;
   int ring_writes_done;
   event ring_tick;
 
+  // Status snapshot age limit, and the low byte of the bench's redirect
+  // count at each of the last 16 ring_clk edges
+  localparam int STATUS_AGE = 12;
+  logic [7:0] redirect_seen [16];
+
   //------------------------------------------------------------------------
   // Resets of the bench's own models
 
@@ -1737,6 +1742,7 @@ module trumpeter_bpu_tb;
         end
       end
     end
+    redirect_seen[ring_cycle % 16] = 8'(count_redirect);
     -> ring_tick;
   end
 
@@ -1788,39 +1794,35 @@ module trumpeter_bpu_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  // Returns at the ring_clk edge that takes this frame's own data byte. Frames
+  // already queued go out first, so counting owned writes would stop at theirs.
   task automatic ring_write(logic [5:0] address, logic [7:0] data, logic [7:0] hops = 8'd0);
-    int done;
-    done = ring_writes_done;
     ring_send.push_back({2'b11, address});
     ring_send.push_back(hops);
     ring_send.push_back(data);
-    if (hops == 8'd0) begin
-      while (ring_writes_done == done) begin
-        @(ring_tick);
-      end
-    end else begin
-      while (ring_send.size() > 0) begin
-        @(ring_tick);
-      end
+    while (ring_send.size() > 0) begin
+      @(ring_tick);
+    end
+    if (hops != 8'd0) begin
       ring_cycles(2);
     end
   endtask
 
   task automatic ring_read(logic [5:0] address, output logic [7:0] data, input logic [7:0] hops = 8'd0);
     int done;
-    done = ring_reads_done;
     ring_send.push_back({2'b10, address});
     ring_send.push_back(hops);
     ring_send.push_back(8'h5a);
+    while (ring_send.size() > 0) begin
+      @(ring_tick);
+    end
     if (hops == 8'd0) begin
+      done = ring_reads_done;
       while (ring_reads_done == done) begin
         @(ring_tick);
       end
       data = ring_read_value;
     end else begin
-      while (ring_send.size() > 0) begin
-        @(ring_tick);
-      end
       ring_cycles(2);
       data = 8'h5a;
     end
@@ -2008,6 +2010,7 @@ module trumpeter_bpu_tb;
     image.add(at_line(L2P_OFFSET + 8, 9), BR_CALL, at_line(L2P_OFFSET + 64));
     image.add(at_line(L2P_OFFSET + 8, 14), BR_JUMP, at_line(PARK_OFFSET, 5));
     image.add(at_line(L2P_OFFSET + 64, 4), BR_RETURN, '0);
+    image.add(at_line(L2P_OFFSET + 64 + 256), BR_JUMP, at_line(PARK_OFFSET));
     for (int i = 0; i < 2; i++) begin
       for (int s = 0; s < 3; s++) begin
         image.add(at_line(L2P_OFFSET + 256 + 8 * i, s), BR_COND, at_line(L2P_OFFSET + 256 + 8 * i, 14), MODE_NEVER);
@@ -2078,6 +2081,12 @@ module trumpeter_bpu_tb;
   endtask
 
   task automatic status_check(string name, bit queued_exact);
+    status_compare(queued_exact);
+    summary(name, $sformatf("status counters hit %0d miss %0d fill %0d redirect %0d", count_hit, count_miss,
+                            count_fill, count_redirect));
+  endtask
+
+  task automatic status_compare(bit queued_exact);
     logic [7:0] low;
     logic [7:0] high;
     int value;
@@ -2106,8 +2115,6 @@ module trumpeter_bpu_tb;
     if (queued_exact ? value != (count_miss & 32'hffff) : (count_miss < 65536 && value < count_miss)) begin
       fail($sformatf("MISS_COUNT %0d, the bench counted %0d miss entries", value, count_miss));
     end
-    summary(name, $sformatf("status counters hit %0d miss %0d fill %0d redirect %0d", count_hit, count_miss,
-                            count_fill, count_redirect));
   endtask
 
   function automatic string totals();
@@ -2775,6 +2782,28 @@ module trumpeter_bpu_tb;
     end
     summary("l2_prediction", "L2 hits entered at each of the 16 slots, predicted as the model predicts");
 
+    // an L2 hit that ends in a return goes on at the top of the return stack
+    warm(at_line(L2P_OFFSET + 8, 5), 300);
+    warm(at_line(L2P_OFFSET + 64 + 256), 150);
+    drain();
+    trace_clear();
+    trace_on = 1'b1;
+    redirect_to(at_line(L2P_OFFSET + 8, 5));
+    cycles(30);
+    trace_on = 1'b0;
+    first = trace_first(redirect_count);
+    if (first < 0 || first + 2 >= trace_entry.size()) begin
+      fail("no blocks after the redirect into the call of the L2 return test");
+    end else if (trace_entry[first + 1].line != window_line(L2P_OFFSET + 64) ||
+                 trace_entry[first + 1].source != SRC_L2 || trace_entry[first + 1].taken_type != BR_RETURN) begin
+      fail($sformatf("return block %h not an L2 hit ending in its return: %s", window_line(L2P_OFFSET + 64),
+                     entry_text(trace_entry[first + 1])));
+    end else if (trace_entry[first + 2].line != window_line(L2P_OFFSET + 8) ||
+                 trace_entry[first + 2].start_slot != 4'd10) begin
+      fail($sformatf("L2 hit return went to %s, not after its call", entry_text(trace_entry[first + 2])));
+    end
+    summary("l2_return", "an L2 hit ending in a return went on after its call");
+
     train_enable = 1'b1;
     resume_program();
     q_ready_mode = 1;
@@ -3008,6 +3037,60 @@ module trumpeter_bpu_tb;
     end
   endtask
 
+  // CONTROL.predict written 0 behind back-to-back RUNAHEAD writes must be in
+  // force for a redirect made at the bound after the data byte
+  task automatic predict_off_in_time(int before_count, string what);
+    int start;
+    int index;
+    int done;
+    done = ring_writes_done;
+    for (int w = 0; w < before_count; w++) begin
+      ring_send.push_back({2'b11, 6'h01});
+      ring_send.push_back(8'h00);
+      ring_send.push_back(8'h08);
+    end
+    ring_write(6'h00, 8'h02);
+    start = cycle;
+    if (ring_writes_done != done + before_count + 1) begin
+      fail($sformatf("latency measured from owned write %0d of %0d", ring_writes_done - done, before_count + 1));
+    end
+    cycles(config_bound - 1);
+    trace_clear();
+    trace_on = 1'b1;
+    redirect_to(at_line(STRAIGHT_OFFSET));
+    cycles(12);
+    trace_on = 1'b0;
+    index = trace_first(redirect_count);
+    if (index < 0 || trace_entry[index].source != SRC_NONE) begin
+      fail($sformatf("CONTROL.predict written 0 %s: blocks still looked up %0d cycles after the data byte", what,
+                     trace_cycle[index < 0 ? 0 : index] - start));
+    end
+    ring_write(6'h00, 8'h03);
+    config_settle();
+  endtask
+
+  // A status read returns what the counter held within STATUS_AGE ring_clk
+  // cycles before the edge that takes the data byte
+  task automatic status_fresh(inout int oldest);
+    logic [7:0] value;
+    int taken;
+    int age;
+    ring_read(6'h16, value);
+    taken = ring_cycle - 1;
+    age = -1;
+    for (int a = STATUS_AGE; a >= 0; a--) begin
+      if (redirect_seen[(taken - a) % 16] == value) begin
+        age = a;
+      end
+    end
+    if (age < 0) begin
+      fail($sformatf("REDIRECT_COUNT low byte %0d, older than %0d ring_clk cycles (bench %0d)", value, STATUS_AGE,
+                     count_redirect));
+    end else if (age > oldest) begin
+      oldest = age;
+    end
+  endtask
+
   task automatic test_ring();
     logic [7:0] value;
     logic [5:0] unknown [6];
@@ -3099,33 +3182,47 @@ module trumpeter_bpu_tb;
     q_ready_mode = 0;
     warm(at_line(STRAIGHT_OFFSET), 1500);
     for (int before_count = 0; before_count < 3; before_count++) begin
-      int start;
-      int index;
-      ring_write(6'h00, 8'h03);
-      config_settle();
-      for (int w = 0; w < before_count; w++) begin
-        ring_send.push_back({2'b11, 6'h01});
-        ring_send.push_back(8'h00);
-        ring_send.push_back(8'h08);
-      end
-      ring_write(6'h00, 8'h02);
-      start = cycle;
-      cycles(config_bound - 1);
-      trace_clear();
-      trace_on = 1'b1;
-      redirect_to(at_line(STRAIGHT_OFFSET));
-      cycles(12);
-      trace_on = 1'b0;
-      index = trace_first(redirect_count);
-      if (index < 0 || trace_entry[index].source != SRC_NONE) begin
-        fail($sformatf("CONTROL.predict written 0 after %0d back-to-back writes: blocks still looked up %0d cycles after the data byte",
-                       before_count, trace_cycle[index < 0 ? 0 : index] - start));
-      end
+      predict_off_in_time(before_count, $sformatf("after %0d back-to-back writes", before_count));
     end
-    ring_write(6'h00, 8'h03);
-    config_settle();
     summary("config_latency", $sformatf("a write reaches the core within %0d cycles, alone and after back-to-back writes",
                                         config_bound));
+
+    // a write in the first cycle after a ring reset, with the handshake left
+    // in either phase by one or two writes before the reset
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int w = 0; w <= phase % 2; w++) begin
+        ring_write(6'h01, 8'(9 + w));
+      end
+      config_settle();
+      fork
+        ring_reset(RING_RESET_MIN + phase / 2);
+        begin
+          ring_cycles(2);
+          predict_off_in_time(0, $sformatf("in the first cycle after a ring reset, %0d writes before", phase % 2 + 1));
+        end
+      join
+      drain(1'b1);
+      status_compare(1'b0);
+      release_hold();
+    end
+    summary("write_after_ring_reset", "writes in the first cycle after a ring reset reached the core in time");
+
+    // status reads while the redirect count moves, across a ring reset
+    count = 0;
+    fork
+      for (int i = 0; i < 50; i++) begin
+        redirect_to(at_line(STRAIGHT_OFFSET));
+        cycles(35);
+      end
+      for (int r = 0; r < 36; r++) begin
+        if (r == 12) begin
+          ring_reset(RING_RESET_MIN);
+        end
+        status_fresh(count);
+      end
+    join
+    summary("status_age", $sformatf("36 reads of REDIRECT_COUNT while it moved, oldest snapshot %0d ring_clk cycles",
+                                    count));
     default_modes();
 
     // status counters at points where the predictor waits for a fill
@@ -3174,12 +3271,18 @@ module trumpeter_bpu_tb;
     return value;
   endfunction
 
+  // One counter row for each round of the full-queue test
+  function automatic logic [HIST_W-1:0] round_history(logic [HIST_W-1:0] base, int round);
+    return base ^ HIST_W'(32 * round);
+  endfunction
+
   task automatic test_training();
     logic [PC_W-1:0] pcs [$];
     logic [HIST_W-1:0] histories [$];
     int checked;
     int limit;
     int earlier;
+    int fewest;
     bit fell;
     wait_initialized();
     train_enable = 1'b0;
@@ -3240,15 +3343,22 @@ module trumpeter_bpu_tb;
     summary("btb_writes", "mispredicted taken branches written, other records change nothing");
 
     // a few pending updates, and one fill, take no lookup cycle from a hit stream
-    for (int round = 0; round < 2; round++) begin
+    fewest = 1000;
+    for (int round = 0; round < 3; round++) begin
       int worst;
       int pairs;
       string what;
-      redirect_to(at_line(STRAIGHT_OFFSET));
-      cycles(30);
+      // The fills above took L1 ways of the stream's sets, so the stream is
+      // run until every line hits again. Misses would leave idle cycles.
+      warm(at_line(STRAIGHT_OFFSET), 600);
       if (round == 0) begin
         for (int i = 0; i < 3; i++) begin
           train_queue.push_back(record(pcs[i], BR_COND, 1'b1, histories[i], 2'd1, 1'b1, 1'b0));
+        end
+      end else if (round == 2) begin
+        for (int i = 0; i < 3; i++) begin
+          train_queue.push_back(record(at_line(FLOOD_OFFSET + 5 * (13 + i), 15), BR_JUMP, 1'b1, 14'h0, 2'd1, 1'b0,
+                                       1'b1));
         end
       end else begin
         fill_beat_t beats [$];
@@ -3274,22 +3384,28 @@ module trumpeter_bpu_tb;
           end
         end
       end
-      what = (round == 0) ? "three pending updates" : "one fill with the buffer nearly empty";
-      if (worst > 1 || pairs < 20) begin
+      what = (round == 0) ? "three pending counter updates" : (round == 2) ? "three pending BTB writes" :
+             "one fill with the buffer nearly empty";
+      if (worst > 1 || pairs < 50) begin
         fail($sformatf("%s: gap of %0d cycles in an L1-hit stream, %0d pairs of blocks", what, worst, pairs));
+      end
+      if (pairs < fewest) begin
+        fewest = pairs;
       end
     end
     drain();
-    summary("no_stolen_cycles", "three pending updates and one fill took no cycle from an L1-hit stream");
+    summary("no_stolen_cycles", $sformatf("three counter updates, three BTB writes and one fill took no cycle from an L1-hit stream (at least %0d pairs of blocks)",
+                                          fewest));
 
-    // training offered every cycle while lookups run
+    // training offered every cycle while lookups run. Each record moves its
+    // own counter, so that a record lost or taken twice shows in its lookup.
     redirect_to(at_line(STRAIGHT_OFFSET));
     cycles(50);
     for (int i = 0; i < 160; i++) begin
       int pick;
       pick = i % pcs.size();
-      train_queue.push_back(record(pcs[pick], BR_COND, (i / pcs.size()) % 2 == 0, histories[pick], 2'd1, 1'b1,
-                                   1'b0));
+      train_queue.push_back(record(pcs[pick], BR_COND, (i / pcs.size()) % 2 == 0,
+                                   round_history(histories[pick], i / pcs.size()), 2'd1, 1'b1, 1'b0));
     end
     fell = 1'b0;
     earlier = transfers_total;
@@ -3310,13 +3426,17 @@ module trumpeter_bpu_tb;
                                            cycle - limit, transfers_total - earlier,
                                            (transfers_total - earlier) * 100 / (cycle - limit + 1)));
     drain();
-    trace_clear();
-    trace_on = 1'b1;
-    foreach (pcs[i]) begin
-      redirect_to({pcs[i][PC_W-1:SLOT_W], 4'd0}, histories[i]);
+    checked = exact_checked;
+    for (int i = 0; i < 160; i++) begin
+      int pick;
+      pick = i % pcs.size();
+      redirect_to({pcs[pick][PC_W-1:SLOT_W], 4'd0}, round_history(histories[pick], i / pcs.size()));
       cycles(8);
     end
-    trace_on = 1'b0;
+    if (exact_checked - checked < 160) begin
+      fail($sformatf("only %0d of 160 counters trained with the update queue full checked exactly",
+                     exact_checked - checked));
+    end
 
     // calls deeper than the return stack
     train_enable = 1'b0;
@@ -3421,7 +3541,8 @@ module trumpeter_bpu_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.111;
     end
-    config_bound = 16 + int'($ceil(3.0 * 10.0 / period_ns)) + 3;
+    // 16 clk cycles plus three ring_clk cycles, rounded up to whole clk cycles
+    config_bound = 16 + int'($ceil(3.0 * 10.0 / period_ns));
 
     tables = new();
     link = new();
