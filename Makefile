@@ -19,6 +19,8 @@ FTQ_DEPTH ?=
 OUTLINE ?= base
 BUILD ?= build
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The installed flow scripts' ASAP7 platform, where the kit's views lie
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
@@ -27,7 +29,7 @@ SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/$(OUTLINE)
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
-export DESIGN PLATFORM_DIR RTL_FILES OUTLINE
+export FLOW_HOME DESIGN PLATFORM_DIR RTL_FILES OUTLINE
 
 .DELETE_ON_ERROR:
 .PHONY: test bench reset-check synth floorplan pdn place cts route eco final ci early equivalence targets targets-case kept-pins picture \
