@@ -11,6 +11,7 @@
 #   make reset-check                 the four-state reset simulation and its deliberate fault
 #   make kept-pins                   pins of the two outlines compared
 #   make picture                     a PNG of the routed layout
+#   make views OUTLINE=base|strip    hand-off views of the routed layout (after make final)
 #
 # FTQ_DEPTH=N synthesizes another queue depth than the RTL's default.
 
@@ -33,7 +34,7 @@ export FLOW_HOME DESIGN PLATFORM_DIR RTL_FILES OUTLINE
 
 .DELETE_ON_ERROR:
 .PHONY: test bench reset-check synth floorplan pdn place cts route eco final ci early equivalence targets targets-case kept-pins picture \
-  signoff signoff-quick scan-check targets-final targets-final-case FORCE
+  signoff signoff-quick scan-check targets-final targets-final-case views FORCE
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/floorplan.odb
@@ -244,3 +245,46 @@ picture: $(LAYOUT_DIR)/final.def
 	LAYOUT_DEF=$(LAYOUT_DIR)/final.def PICTURE=$(LAYOUT_DIR)/final.png PICTURE_RESOLUTION=0.2 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 	convert $(LAYOUT_DIR)/final.png -dither None -colors 8 -strip doc/layout_$(OUTLINE).png
+
+# Hand-off views of the routed layout: abstract, netlist, GDS, and for each
+# corner the parasitics and a timing model, for each mode the constraints as
+# the timer writes them. They start from the database that make final leaves,
+# and stop if it is missing, so this target never rebuilds the layout.
+# The sessions are the single-threaded ones of the checks: the tool settings
+# are an input of every stage, and a command line of their own would start the
+# flow again from synthesis.
+VIEWS_DIR := $(LAYOUT_DIR)/views
+VIEW_CORNERS := ss tt ff
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+  $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc $(VIEWS_DIR)/$(DESIGN).lef \
+  $(VIEWS_DIR)/final.v $(VIEWS_DIR)/final.gds
+VIEW_RUN = START=$(LAYOUT_DIR)/final.odb VIEWS=$(VIEWS_DIR) $(LAYOUT_QUERY) flow/views.tcl
+
+views: $(VIEW_FILES)
+	VIEWS=$(VIEWS_DIR) openroad -no_splash -threads 1 -exit flow/checks/views.tcl > $(VIEWS_DIR)/check.log 2>&1 \
+	  || { grep MISS $(VIEWS_DIR)/check.log; tail -3 $(VIEWS_DIR)/check.log; exit 1; }
+	tail -1 $(VIEWS_DIR)/check.log
+
+$(LAYOUT_DIR)/final.odb:
+	@echo "$@ is missing: run make final OUTLINE=$(OUTLINE) first"; exit 1
+
+# The timing models come from a copy of the functional constraints without
+# the input driving cells, which the model would count into every arc.
+$(VIEWS_DIR)/func_views.sdc: constraints/func.sdc flow/views_sdc.py
+	@mkdir -p $(@D)
+	python3 flow/views_sdc.py $< $@
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/final.odb $(VIEWS_DIR)/func_views.sdc flow/views.tcl
+	VIEW=$* SDC=$(VIEWS_DIR)/func_views.sdc $(VIEW_RUN) > $(VIEWS_DIR)/$*.log 2>&1 \
+	  || { tail -5 $(VIEWS_DIR)/$*.log; exit 1; }
+
+# The functional part also writes the abstract
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN)_ss.lib constraints/%.sdc flow/views.tcl
+	VIEW=$* $(VIEW_RUN) > $(VIEWS_DIR)/$*.log 2>&1 || { tail -5 $(VIEWS_DIR)/$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN)_func.sdc
+	test -s $@
+
+$(VIEWS_DIR)/final.v $(VIEWS_DIR)/final.gds: $(VIEWS_DIR)/final.%: $(LAYOUT_DIR)/final.odb
+	test -s $(LAYOUT_DIR)/final.$* && test ! $(LAYOUT_DIR)/final.$* -ot $(LAYOUT_DIR)/final.odb
+	cp $(LAYOUT_DIR)/final.$* $@
