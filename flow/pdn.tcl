@@ -71,6 +71,10 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 6
 # strap, so M8 stays over the macros, where there are no rails. The grid
 # generator draws straps of a macro grid on no layer here, so they are drawn
 # before it runs, and it joins them to M9 as wires already on the nets.
+# The macros' M4 supply pins alternate every 0.384 um. The straps start
+# 2.096 um above the macro's edge and repeat every 8.448 um (22 pin rows), so
+# that no strap edge cuts a pin and each stack below a strap lands whole on
+# both.
 set m8 [[ord::get_db_tech] findLayer M8]
 set supply_wires {}
 foreach name {VDD VSS} {
@@ -78,13 +82,13 @@ foreach name {VDD VSS} {
   $net setSpecial
   lappend supply_wires [odb::dbSWire_create $net ROUTED]
 }
-set strap_pitch [expr {round(8.4 * $dbu)}]
+set strap_pitch [expr {round(8.448 * $dbu)}]
 set strap_step [expr {round(($strap_width + $strap_spacing) * $dbu)}]
 set strap_half [expr {round($strap_width * $dbu / 2)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  for {set y [expr {[$box yMin] + round(2.0 * $dbu)}]} {$y + $strap_step + $strap_half <= [$box yMax]} {incr y $strap_pitch} {
+  for {set y [expr {[$box yMin] + round(2.096 * $dbu)}]} {$y + $strap_step + $strap_half <= [$box yMax]} {incr y $strap_pitch} {
     foreach wire $supply_wires centre [list $y [expr {$y + $strap_step}]] {
       odb::dbSBox_create $wire $m8 [$box xMin] [expr {$centre - $strap_half}] \
         [$box xMax] [expr {$centre + $strap_half}] STRIPE
@@ -92,10 +96,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Macros: M9 down to their M4 supply pins
+# Macros: M9 and M8 down to their M4 supply pins
+# The drop analysis joins a macro's current to the middle of each supply pin,
+# and a pin is 0.096 um wide, so a stack off the middle adds the pin's own
+# resistance (2.6 ohm at 0.5 um). Besides the stacks under the M9 straps, each
+# M8 strap therefore gets a stack on every pin it covers, at the pin's middle.
 define_pdn_grid -name macros -macro -cells {fakeram_.*} -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_columns 6
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M4 M8} -cut_pitch 0.114 -max_columns 6
 
 pdngen -failed_via_report $::env(RESULTS)/pdn_failed_vias.txt
 
