@@ -410,7 +410,7 @@ die                        270.86 x 170.91 um      270.86 x 152.82 um
 =========================  ======================  ======================
 
 C is the area of the frozen netlist with every flop replaced by its scan flop
-(4,269 um2 of standard cells as synthesized, 25,236 cells at ``FTQ_DEPTH`` =
+(4,269 um2 of standard cells as synthesized, 25,323 cells at ``FTQ_DEPTH`` =
 32), from the floorplan step of the full sign-off run of the base outline
 (``runs/signoff_base.rst``). The floorplan script computes the box from that
 area and rounds it to whole rows and sites, so the base core is 1.60:1. The
@@ -555,7 +555,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 0842ac1 (the fill-buffer fix that followed the
-first full sign-off run). The frozen netlist has 25,236 cells and 4,269 um2 of
+first full sign-off run). The frozen netlist has 25,323 cells and 4,269 um2 of
 standard cells at synthesis, beside the 16,854 um2 of the 16 macros, and gives
 the base outline above (core 266.54 x 166.59 um, die 270.86 x 170.91 um) at
 49.94% starting utilization and 1.60:1. A later RTL change needs a reason from

@@ -327,3 +327,22 @@ choice, ``+max_failures=N`` keeps going after a failure and ``+verbose=1`` (or
 simulator, which starts every flop and macro row unknown. Together the runs
 reach every line of the RTL and every branch but the synchronizers' test-mode
 bypass, which functional runs hold off.
+
+Mutants
+-------
+
+The last full sign-off run caught 28 of 30 mutants over all modules and 18 of
+20 in control logic (bars 26 and 14). Four survivors were each run against the
+bench with the checks added for them, and none changed anything at the ports.
+No proof has ruled on them, so they stay survivors.
+
+* 7, the load enable of ``wait_epoch`` in the lookup: any redirect ends a wait
+  for a fill, so the epoch waited for always equals the current one.
+* 101, the training register loaded in every cycle: the extra loads are never
+  used, and 160 records offered back to back are each counted exactly.
+* 15 and 103, the ring reset of the acknowledge side of the configuration
+  handshake: write latency and status age stay inside the interface's bounds,
+  which a simulation without delays can't break. A check of the crossing
+  protocol itself would be needed.
+
+Mutant 17 was set aside by the sign-off's own rule.

@@ -8,7 +8,8 @@ corner (ps), global-route overflow, router violations, standard-cell area
 and fill). An empty field was not measured at that stage. Synthesis slacks are
 the synthesis tool's own, on ideal clocks and wires by fan-out; placement
 slacks are on ideal clocks; later ones on the built tree. Runs ``dN`` build
-the queue at depth N, the others at the RTL's default depth of 24. Runs marked
+the queue at depth N; the runs before the depth was set used 24, and the
+``*-signoff`` runs and later ones use the RTL's default of 32. Runs marked
 ``m4`` had their east and west pins on M4, before they moved to M6. Every
 figure through the SRAM macros rests on their typical-only model and is an
 estimate.
@@ -17,16 +18,19 @@ Records:
 
 - ``synthesis_depth.rst``: cell counts at each queue depth, and the depth chosen
 - ``placement.rst``: first placement of both outlines, loop and L2 paths, checks
-- ``power_grid.rst``: why M8 lies only over the macros
+- ``power_grid.rst``: why M8 lies only over the macros, and the stacks that
+  brought the drop at the macros under the limit
 - ``clock_tree_and_route_trial.rst``: SRAM clock pins on the tree, first route
 - ``back_end_base.rst``: the base outline from placement to GDS, scan shift
   check, shift-mode repair, ECO hold padding, power-grid vias
 - ``signoff_base.rst``: the full sign-off runs of the base outline, their
-  failing items, fixes and final figures
+  failing items, fixes and final figures (run 7 passes)
+- ``views.rst``: the hand-off views and their read-back check
+- ``strip_rebuild.rst``: the strip outline on the mended grid misses setup
 
 ``signoff.csv`` holds the figures of the last full sign-off run of each
 outline, written by the sign-off command's ``--record``. Runs named
 ``*-signoff`` are the layout that run judged; its own figures are in the row
-``signoff-base``, from the sign-off command's timing at SS (setup) and FF
-(hold).
+``signoff-base`` (run 6) and ``signoff-base-7`` (run 7, which passed), from
+the sign-off command's timing at SS (setup) and FF (hold).
 

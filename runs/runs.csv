@@ -29,3 +29,5 @@ cts-strip-signoff,clock tree,129.0,0.0,10.0,,,6210.6,36069
 route-strip-signoff,route,111.9,0.0,7.9,0,0,6403.1,38897
 eco-strip-signoff,eco,110.0,0.0,10.2,0,0,6404.4,38920
 signoff-base,sign-off,123.8,0.0,9.6,,0,6391.6,39022
+signoff-base-7,sign-off,142.9,0.0,9.0,,0,6415.1,38991
+final-strip-79931eb,final,-311.3,-37460.3,10.2,0,,,38948

@@ -156,6 +156,49 @@ Wider M9 straps over the macro columns or more straps would not reach a
 single node's stack; more cuts there need a stack shape that keeps M7 under
 0.64 um, such as two stacks side by side.
 
+Run 7: the grid mended
+----------------------
+
+The power grid of commit 79931eb gives every M8 strap over a macro a stack on
+each supply pin of its net that it covers (``runs/power_grid.rst``). The
+layout was rebuilt from placement on, and the seventh full run, with
+``--record``, ended::
+
+    PASS  ir           2 of 2 items passed
+          drop/VDD 1.532 % (at most 2.5), 10.7 mV at u_counter2.u_macro
+          drop/VSS 1.435 % (at most 2.5), 10 mV at u_l1_way3.u_macro
+    PASS  slack        42 of 42 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS trumpeter_bpu-base: 28 passed; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup slack (ps)
+     - hold slack (ps)
+   * - func SS
+     - +142.9
+     - +24.7
+   * - func TT
+     - +243.0
+     - +15.3
+   * - func FF
+     - +292.0
+     - +9.0
+   * - shift SS
+     - +279.1
+     - +24.7
+   * - shift FF
+     - +629.1
+     - +9.0
+
+Clock-pin slew at TT is 27.9 ps, skew 18.0 ps and port-register skew 9.2 ps.
+The layout holds 38,991 placed cells (6,415 um2) at 52.9% with the taps.
+``make targets-final targets-final-case targets-case scan-check kept-pins``
+passed on the same layout, each check also failing on its deliberate fault.
+
 Not run
 -------
 
