@@ -50,8 +50,9 @@ run of the self-checking testbench, and its name here gives the run's subject.
      - Our own macro model with plain write and read first, named as the
        ``[[macro]] model``. No read data is used after a cycle without
        ``ce_in``.
-     - bench run resets: read-back after initialization, and the four-state
-       reset simulation
+     - bench run random_start: the first reset from a random state of every
+       flop and macro row, then exact lookups; the four-state reset check
+       (``make reset-check``)
    * - R4, L2 write destroys the other set
      - A fill writes a 128-bit L2 row but knows only its own set's half.
      - medium
@@ -85,7 +86,7 @@ run of the self-checking testbench, and its name here gives the run's subject.
      - high
      - The L2 side is reset with ``rst_n``. A changed count is applied as a
        difference and the counter is not reloaded.
-     - bench run credits: core reset and ring reset each with requests
+     - bench run prefetch: core reset and ring reset each with requests
        outstanding, and a count change in mid-traffic, under a credit monitor
    * - R8, late result restarts a flushed path
      - An L2 result or fill that arrives after a redirect sends prediction
@@ -102,8 +103,8 @@ run of the self-checking testbench, and its name here gives the run's subject.
        in, so filter entries and valid bits keep old or unknown values.
      - high
      - ``bpu_clock_gate`` is forced on while its domain is in reset.
-     - bench run resets: a repeated miss right after a core reset in
-       mid-traffic, and the four-state reset simulation
+     - bench run prefetch: 32 lines missing again in the filter's order right
+       after a core reset in mid-traffic; the four-state reset check
    * - R10, P2 budget without wire
      - The budget held no wire and included the queue write. About 360 um of
        wire (about 225 ps at SS) left the loop near zero margin.
@@ -156,8 +157,9 @@ run of the self-checking testbench, and its name here gives the run's subject.
      - A ``miss`` entry is queued. Fetch only fetches and predecodes it and
        returns its fill, and the ``refill`` entry queued after the fill
        delivers the instructions.
-     - bench run misses: each instruction of a missed block is delivered
-       once, through the refill entry, and a stale fill restarts nothing
+     - bench run fills: miss entries, fills and refills from a cold start;
+       bench run stress with seed 48: a stale fill beat across an epoch wrap
+       restarts nothing
    * - R16, fills lost
      - The fill port always accepted, but fills could be denied SRAM cycles
        and lost, and a lost last beat stops prediction.
