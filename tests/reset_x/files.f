@@ -21,4 +21,6 @@ rtl/trumpeter_bpu.sv
 tb/models/fakeram_256x64.sv
 tb/models/fakeram_256x128.sv
 tb/models/ICGx1_ASAP7_75t_L.sv
+tb/models/INVx1_ASAP7_75t_L.sv
+tb/models/AO22x1_ASAP7_75t_L.sv
 tests/reset_x/reset_x_tb.sv
