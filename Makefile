@@ -34,7 +34,7 @@ export FLOW_HOME DESIGN PLATFORM_DIR RTL_FILES OUTLINE
 
 .DELETE_ON_ERROR:
 .PHONY: test bench reset-check synth floorplan pdn place cts route eco final ci early equivalence targets targets-case kept-pins picture \
-  signoff signoff-quick scan-check targets-final targets-final-case views FORCE
+  signoff signoff-quick power-sources scan-check targets-final targets-final-case views FORCE
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/floorplan.odb
@@ -134,6 +134,12 @@ signoff: final
 	  $(MAKE) --no-print-directory $$check OUTLINE=$(OUTLINE) || status=1; \
 	done; \
 	exit $$status
+
+# Supply feed points of the outline's own straps, into its sign-off power
+# section (committed, since the sign-off reads it from the checkout)
+power-sources: $(LAYOUT_DIR)/final.def
+	LAYOUT_DB=$(LAYOUT_DIR)/final.odb POWER_FILE=signoff/$(DESIGN)-$(OUTLINE).power.toml \
+	  $(LAYOUT_QUERY) flow/bumps.tcl > $(LAYOUT_DIR)/bumps.log 2>&1 || { tail -3 $(LAYOUT_DIR)/bumps.log; exit 1; }
 
 # Slack and electrical rules alone, between layouts
 signoff-quick: final
