@@ -397,25 +397,30 @@ area. With a standard-cell area C, the base core is
 
    W = sqrt(1.6 x (16,854 + C) / 0.50),   H = W / 1.6
 
-and the strip keeps W and takes H x 50/56, which gives 56%.
+and the strip keeps W and takes H x 50/56, which gives 56%. W is rounded to
+whole sites and M5 tracks (0.432 um) and H to whole rows (0.27 um), and a
+margin of 2.16 um on every side gives the die.
+
+The outlines were derived once, from the netlist frozen at commit 0842ac1
+(C = 5,319 um2 with every flop counted as the scan flop that replaces it), and
+are fixed parts of the hand-off since then. The specification's die-area goals
+(46,300 um2 for base, 41,400 um2 for strip) are these boxes.
 
 =========================  ======================  ======================
 item                       base                    strip
 =========================  ======================  ======================
-macro area                 16,854 um2              16,854 um2
-standard-cell area C       5,319 um2               5,319 um2
-starting utilization       49.94%                  56.02%
-core                       266.54 x 166.59 um      266.54 x 148.50 um
-die                        270.86 x 170.91 um      270.86 x 152.82 um
+core                       266.544 x 166.590 um    266.544 x 148.500 um
+die                        270.864 x 170.910 um    270.864 x 152.820 um
+die area                   46,293 um2              41,393 um2
+utilization at 0842ac1     49.94%                  56.02%
 =========================  ======================  ======================
 
-C is the area of the frozen netlist with every flop replaced by its scan flop
-(4,269 um2 of standard cells as synthesized, 25,323 cells at ``FTQ_DEPTH`` =
-32), from the floorplan step of the full sign-off run of the base outline
-(``runs/signoff_base.rst``). The floorplan script computes the box from that
-area and rounds it to whole rows and sites, so the base core is 1.60:1. The
-plan had estimated 7,000 um2 for about 55,000 cells; the design came out at
-about 39,000 cells after layout, so the same macro area gives a smaller core.
+The floorplan script takes these sizes as stated numbers. It stops with an
+error when a netlist's starting utilization is off 50% (base) or 56% (strip)
+by more than half a point, because such a netlist is no longer the one that
+the outline was made for. The plan had estimated 7,000 um2 for about 55,000
+cells. The design came out at about 39,000 cells after layout, so the same
+macro area gives a smaller core.
 
 Arrangement
 ~~~~~~~~~~~

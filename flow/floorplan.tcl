@@ -25,16 +25,26 @@ foreach inst [$block getInsts] {
 }
 set placed_area [expr {$cell_area + $macro_area}]
 
-# Both outlines share the base width, and the strip loses height from the
-# south edge. Widths are whole M5 tracks and sites (0.432 um), heights whole
-# rows (0.27 um).
+# The hand-off outlines, as derived in the specification's floorplan section.
+# Both share the base width, and the strip loses height from the south edge.
+# Widths are whole M5 tracks and sites (0.432 um), heights whole rows (0.27 um).
+set core_width 266.544
+set base_height 166.590
+set strip_height 148.500
+set core_height [expr {$outline eq "strip" ? $strip_height : $base_height}]
+
+# The outline holds only the netlist it was derived from: a starting
+# utilization off its goal by more than half a point means another netlist.
+set utilization [expr {100 * $placed_area / ($core_width * $core_height)}]
+set utilization_goal [expr {$outline eq "strip" ? 56.0 : 50.0}]
+if {abs($utilization - $utilization_goal) > 0.5} {
+  error [format "floorplan: starting utilization %.2f%% is off the %s outline's %.0f%% by more than half a point" \
+    $utilization $outline $utilization_goal]
+}
+
 proc snap {value step} {
   expr {round($value / $step) * $step}
 }
-set core_width [snap [expr {sqrt(1.6 * $placed_area / 0.50)}] 0.432]
-set base_height [snap [expr {$core_width / 1.6}] 0.27]
-set strip_height [snap [expr {$placed_area / (0.56 * $core_width)}] 0.27]
-set core_height [expr {$outline eq "strip" ? $strip_height : $base_height}]
 
 # A margin of 2.16 um keeps rows and tracks on one grid inside the die
 set margin 2.16
