@@ -13,12 +13,13 @@ unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # layout that goes on to detailed routing has none
 global_route -congestion_iterations 50 -congestion_report_file $results/congestion.rpt -verbose
 
-# Repair on global routes, then route the changed nets again
+# Repair on global routes, then route the changed nets again. Setup and hold
+# are repaired in one call: a setup repair alone is taken back whole when it
+# leaves a few hold ends missing, and the strip lost 400 ps that way.
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_timing -setup_margin 0 -hold_margin 10
 detailed_placement
 global_route -end_incremental
 
