@@ -1,7 +1,7 @@
 # Command lines of the synthesis, layout and equivalence tools.
 # Runs repeat exactly at a fixed thread count, so it is pinned here.
 
-THREADS := 8
+THREADS := 6
 
 # Synthesis: tools/synth.tcl TOP OUT [FTQ_DEPTH]
 SYNTHESIZE = THREADS=$(THREADS) gatesyn tools/synth.tcl
