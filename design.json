@@ -62,6 +62,7 @@
       "+test=resets",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_sweep",
+      "+test=handshake_resets",
       "+test=redirects",
       "+test=fills",
       "+test=prefetch",

@@ -182,6 +182,16 @@ figures.
        then read from the entries' source
      -
      - Resets, Configuration ring
+   * - ``handshake_resets``
+     - a ring reset alone, a core reset alone and both together, each
+       asserted in every core cycle from 9 cycles before to 44 after the edge
+       that takes the data byte of a ``CONTROL`` write (54 resets of each
+       kind), with a redirect every 25 cycles so that ``REDIRECT_COUNT``
+       moves; the ring registers are read back, the core's prediction setting
+       is read from the entries' source, a status read is made across each
+       reset and ``REDIRECT_COUNT`` is compared exactly once redirects stop
+     -
+     - Resets, Configuration ring
    * - ``redirects``
      - mispredicts resolved 40 blocks after their block left the queue, an
        entry waiting in the output register when a redirect is taken (also at
@@ -331,18 +341,123 @@ bypass, which functional runs hold off.
 Mutants
 -------
 
-The last full sign-off run caught 28 of 30 mutants over all modules and 18 of
-20 in control logic (bars 26 and 14). Four survivors were each run against the
-bench with the checks added for them, and none changed anything at the ports.
-No proof has ruled on them, so they stay survivors.
+The mutant check of the sign-off command, run on the present RTL and bench,
+caught 27 of 30 mutants over all modules and 18 of 20 in control logic (bars
+26 and 14). Mutant 17 was set aside by the sign-off's own rule. Five mutants
+survive, and no proof ruled on any of them within its time, so they stay
+listed survivors. The draw follows the RTL, so the synchronizer mutant that
+was 15 before the reset synchronizer's test mux became kit cells is now 16.
 
-* 7, the load enable of ``wait_epoch`` in the lookup: any redirect ends a wait
-  for a fill, so the epoch waited for always equals the current one.
-* 101, the training register loaded in every cycle: the extra loads are never
-  used, and 160 records offered back to back are each counted exactly.
-* 15 and 103, the ring reset of the acknowledge side of the configuration
-  handshake: write latency and status age stay inside the interface's bounds,
-  which a simulation without delays can't break. A check of the crossing
-  protocol itself would be needed.
+We gave four of them a test of their own, taken from the interface, and ran
+every run with each mutant in place. None of them changed anything at the
+ports.
 
-Mutant 17 was set aside by the sign-off's own rule.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 34 30
+
+   * - mutant
+     - change
+     - test added
+     - why the ports don't show it
+   * - 7
+     - ``wait_epoch`` in the lookup is loaded in every cycle but the one that
+       loads a miss
+     - ``redirects``, sub-test ``stale_fill_order``: a line misses, a redirect
+       sends the predictor back to the same line, and the older epoch's fill
+       is let through from 6 cycles before the redirect to 15 after it, one
+       cold line for each step. No refill may follow the older fill in the
+       new epoch, and the newer fill must restart prediction. In 16 steps the
+       new miss entry waited for its own fill, and in 6 the new lookup found
+       the older fill's entries.
+     - The register differs from the awaited epoch only in the cycle after a
+       miss is loaded right after a change of epoch. Every change of epoch
+       comes with a redirect, which also ends the L2 lookup that would load
+       the miss, so that cycle never comes.
+   * - 101
+     - the training register is loaded in every cycle
+     - ``training``: while ``be_train_valid`` is low, and while it is high
+       with ``be_train_ready`` low, the bus carries decoys, either random bits
+       or the waiting record with its direction turned. The counters are then
+       checked against the model, which takes only the records of transfer
+       edges.
+     - The register is read only in the cycle after a transfer, and then
+       holds the transferred record either way.
+   * - 16
+     - the first stage of the synchronizer that brings the ring reset into
+       the core side is stuck at 0, so the core refreshes its status snapshot
+       in every cycle
+     - ``handshake_resets``, described below
+     - Reads return a fresher snapshot than the handshake's. The interface
+       bounds only the age of a snapshot, and a simulation without delays
+       samples a changing snapshot cleanly.
+   * - 103
+     - the ring side's reset of the handshake is stuck inactive, so the
+       request keeps toggling through a ring reset
+     - ``handshake_resets``, described below
+     - The rounds go on through the reset and carry the reset values, which
+       the core takes just as it does from the single round that the design
+       lets run. Write latency and status age are unchanged at the ports.
+
+Mutant 14 came with the kit-cell test mux. It holds ``scan_mode`` at 0 on the
+core reset's mux input, which matters only in test mode, and functional runs
+never raise ``scan_mode``. No test was added for it.
+
+Resets across the crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``handshake_resets`` asserts a ring reset alone, a core reset alone and both
+together at a random point of every core cycle from 9 cycles before to 44
+cycles after the ``ring_clk`` edge that takes the data byte of a ``CONTROL``
+write of 0x02. That is 54 resets of each kind, alternately at the minimum
+length and longer. The window covers the whole time the write may take to
+reach the core, so every cycle of the handshake rounds and status transfers
+that run meanwhile is hit. A redirect every 25 cycles keeps
+``REDIRECT_COUNT`` moving, and fetch takes 85% of the cycles, so that probes
+and L2 requests go on. The run checks what the interface states for each
+case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - outcome checked
+   * - ring alone
+     - ``RUNAHEAD`` and ``L2_CREDITS``, written to 3 and 2 before, and
+       ``CONTROL`` read back at their reset values. Every epoch begun from 44
+       cycles after the edge that took the reset is looked up, so the reset
+       values are in force in the core. The first status read, sent at the
+       edge that ends the reset, returns a ``REDIRECT_COUNT`` held within the
+       last 12 ``ring_clk`` cycles. ``REDIRECT_COUNT`` is exact once
+       redirects stop, so the ring reset cleared no counter.
+   * - core alone
+     - ``CONTROL`` keeps the written 0x02, and every entry after
+       initialization is queued without a lookup, so the core reloaded the
+       ring's value. A status read sent when the reset is asserted completes
+       and returns a value held within the last 12 ``ring_clk`` cycles.
+       ``REDIRECT_COUNT`` is exact, counted from the reset.
+   * - both
+     - ``CONTROL`` reads 0x03, every entry after initialization is looked
+       up, and ``REDIRECT_COUNT`` is exact, counted from the reset.
+
+The interface gives no bound of its own for the reset values to reach the
+core after a ring reset. It says that the core takes them through the normal
+handshake and that the reset acts as a write of the reset values would, so
+the run holds them to the write bound counted from the edge that takes the
+reset. The bench's configuration model in the other runs is looser and
+allows the old value until that bound after the reset ends. Whether a write
+taken just before a ring reset reaches the core ahead of the reset values is
+not stated, and the run accepts either. The interface asks only the block's
+outputs to hold their data until the transfer, so the training decoys on an
+input whose ready is low stay within it.
+
+Each new check was seen to fail on a broken copy of the RTL. With the
+handshake held from the first edge of a ring reset, prediction stayed off past
+the bound after 19 of the 54 ring resets, most of them the longer ones. With the status snapshot also frozen through
+the reset, the first reads after it were older than 12 cycles. With the ring
+registers cleared by the core reset as well, the read-back and the status
+reads failed. A record taken from data offered at an earlier edge while ready
+was low moved counters the wrong way, and the ``training`` run without
+decoys passed that copy. A fill restart that ignores the epoch let the older fill restart
+the newer epoch in 15 steps of ``stale_fill_order``.

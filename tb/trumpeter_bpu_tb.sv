@@ -19,6 +19,7 @@ module trumpeter_bpu_tb;
   localparam int A_OFFSET = 'h40000;
   localparam int R4_OFFSET = 'h50000;
   localparam int STALE_OFFSET = 'h58000;
+  localparam int STALE_SWEEP_LINES = 22;
   localparam int FLOOD_OFFSET = 'h60000;
   localparam int PARK_OFFSET = 'h60200;
   localparam int DEEP_OFFSET = 'h70000;
@@ -410,6 +411,7 @@ module trumpeter_bpu_tb;
   bit train_port_enable;
   int train_gap_percent;
   bit train_offering;
+  bit train_decoys;
   int trains_total;
   int train_last_cycle;
 
@@ -635,6 +637,19 @@ module trumpeter_bpu_tb;
     return $urandom_range(99, 0) < percent;
   endfunction
 
+  // The record at the head with its direction turned, so that a counter the
+  // bench checks moves the wrong way if the block takes it
+  function automatic train_t decoy_of(train_t value);
+    train_t decoy;
+    decoy = value;
+    decoy.kind = BR_COND;
+    decoy.taken = !value.taken;
+    decoy.counter = 2'd1;
+    decoy.hit = 1'b1;
+    decoy.mispredict = 1'b1;
+    return decoy;
+  endfunction
+
   always @(negedge clk) begin
     bit next_runs;
     check_core_outputs();
@@ -724,10 +739,17 @@ module trumpeter_bpu_tb;
     // training
     be_train_valid = 1'b0;
     be_train_data = {$urandom, $urandom, $urandom, $urandom};
+    if (train_decoys && train_queue.size() > 0 && chance(50)) begin
+      be_train_data = decoy_of(train_queue[0]);
+    end
     if (next_runs && train_port_enable && train_queue.size() > 0 && (train_offering || !chance(train_gap_percent))) begin
       be_train_valid = 1'b1;
       be_train_data = train_queue[0];
       train_offering = 1'b1;
+      // only the value at the edge that takes the record counts
+      if (train_decoys && !be_train_ready) begin
+        be_train_data = chance(50) ? decoy_of(train_queue[0]) : {$urandom, $urandom, $urandom, $urandom};
+      end
     end
     pend_train = be_train_valid && be_train_ready;
     pend_train_record = be_train_data;
@@ -1925,6 +1947,7 @@ module trumpeter_bpu_tb;
     train_extra_percent = 5;
     train_port_enable = 1'b1;
     train_gap_percent = 10;
+    train_decoys = 1'b0;
     exact_enabled = 1'b1;
     prefetch_liveness = 1'b0;
     record_probes = 1'b0;
@@ -1988,7 +2011,7 @@ module trumpeter_bpu_tb;
     end
 
     // cold lines that end in a jump to the parking line
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 12 + STALE_SWEEP_LINES; i++) begin
       image.add(at_line(STALE_OFFSET + 4 * i, 7), BR_COND, at_line(STALE_OFFSET + 4 * i, 12), MODE_NEVER);
       image.add(at_line(STALE_OFFSET + 4 * i, 15), BR_JUMP, at_line(PARK_OFFSET));
     end
@@ -2542,6 +2565,223 @@ module trumpeter_bpu_tb;
   endtask
 
   //------------------------------------------------------------------------
+  // handshake_resets: each reset alone and both together, landed in each
+  // core cycle of the crossing that carries a CONTROL write and the status
+  // snapshot
+
+  bit pulse_on;
+
+  // A redirect every 25 cycles keeps REDIRECT_COUNT moving. The loop gives
+  // up on a redirect that a core reset cleared, so it never waits for one.
+  task automatic redirect_pulses();
+    int limit;
+    while (pulse_on) begin
+      forced_value.target = at_line(STRAIGHT_OFFSET);
+      forced_value.history = 14'h0;
+      forced_value.ras_ptr = 4'd0;
+      forced_reset_stack = 1'b1;
+      forced_taken = 1'b0;
+      forced_pending = 1'b1;
+      limit = cycle + 100;
+      while (!forced_taken && cycle < limit) begin
+        @(core_tick);
+      end
+      cycles(25);
+    end
+  endtask
+
+  // Sends a CONTROL write and returns the time of the ring_clk edge that
+  // will take its data byte, two edges after the one that takes the header
+  task automatic control_write_origin(logic [7:0] data, output realtime origin);
+    ring_send.push_back({2'b11, 6'h00});
+    ring_send.push_back(8'h00);
+    ring_send.push_back(data);
+    do begin
+      @(ring_tick);
+    end while (ring_send.size() > 2);
+    origin = $realtime + 2.0 * ring_period_ns;
+  endtask
+
+  task automatic redirect_count_exact(string what);
+    logic [7:0] low;
+    logic [7:0] high;
+    ring_cycles(STATUS_AGE + 1);
+    ring_read(6'h16, low);
+    ring_read(6'h17, high);
+    if ({high, low} != 16'(count_redirect)) begin
+      fail($sformatf("%s: REDIRECT_COUNT %0d, the bench counted %0d", what, {high, low}, count_redirect));
+    end
+  endtask
+
+  // Entries queued after initialization: all without lookup, or all with one
+  function automatic void predict_after_init(bit on, string what);
+    int none;
+    int others;
+    none = 0;
+    others = 0;
+    foreach (trace_entry[i]) begin
+      if (trace_cycle[i] > reset_end_cycle + INIT_CYCLES) begin
+        if (trace_entry[i].source == SRC_NONE) begin
+          none++;
+        end else begin
+          others++;
+        end
+      end
+    end
+    if (none + others == 0) begin
+      fail($sformatf("%s: no entry after initialization", what));
+    end else if (on ? none > 0 : others > 0) begin
+      fail($sformatf("%s: CONTROL %h in the ring, %0d blocks without lookup and %0d with after initialization",
+                     what, registers.control, none, others));
+    end
+  endfunction
+
+  // kind 0: ring reset alone, 1: core reset alone, 2: both
+  task automatic handshake_reset(int kind, int position, inout int oldest, inout int observed);
+    realtime origin;
+    realtime at;
+    int taken_cycle;
+    int deadline;
+    int ring_length;
+    int core_length;
+    int epochs;
+    int late;
+    string what;
+    logic [7:0] value;
+    what = $sformatf("%s %0d cycles from the data byte", (kind == 0) ? "ring reset" : (kind == 1) ? "core reset" :
+                     "both resets", position);
+    ring_length = (position % 2 == 0) ? RING_RESET_MIN : RING_RESET_MIN + 6;
+    core_length = (position % 2 == 0) ? CORE_RESET_MIN : CORE_RESET_MIN + 5;
+    if (kind == 0) begin
+      ring_write(6'h01, 8'd3);
+      ring_write(6'h02, 8'd2);
+    end
+    config_settle();
+    trace_clear();
+    trace_on = 1'b1;
+    pulse_on = 1'b1;
+    fork
+      redirect_pulses();
+      begin
+        // reset at its point of the sweep
+        control_write_origin(8'h02, origin);
+        at = origin + position * period_ns + period_ns * (0.1 + 0.3 * ($urandom_range(99, 0) / 100.0));
+        #(at - $realtime);
+        if (kind != 0) begin
+          pulse_on = 1'b0;
+        end
+        fork
+          begin
+            if (kind != 1) begin
+              ring_rst_n = 1'b0;
+            end
+            if (kind != 0) begin
+              rst_n = 1'b0;
+            end
+            fork
+              if (kind != 1) begin
+                #(ring_period_ns * ring_length);
+                ring_rst_n = 1'b1;
+              end
+              if (kind != 0) begin
+                #(period_ns * core_length);
+                rst_n = 1'b1;
+              end
+            join
+          end
+          begin
+            // the first read after a ring reset goes out at the edge that ends it
+            if (kind != 1) begin
+              @(ring_tick);
+              taken_cycle = cycle;
+              while (ring_rst_n == 1'b0) begin
+                @(ring_tick);
+              end
+              ring_send.delete();
+            end
+            status_fresh(oldest);
+          end
+        join
+        if (kind == 0) begin
+          // A ring reset acts as a write of the reset values, so the core
+          // holds them from the bound after the edge that takes the reset
+          deadline = taken_cycle + config_bound;
+          ring_read(6'h00, value);
+          ring_read(6'h01, value);
+          ring_read(6'h02, value);
+          while (cycle < deadline + 60) begin
+            @(core_tick);
+          end
+          pulse_on = 1'b0;
+        end else begin
+          wait_initialized();
+          cycles(80);
+        end
+      end
+    join
+    trace_on = 1'b0;
+
+    // prediction setting in the core
+    if (kind == 0) begin
+      epochs = 0;
+      late = -1;
+      for (int i = 0; i < trace_entry.size(); i++) begin
+        if (redirect_cycle[trace_count[i] % 64] >= deadline && trace_count[i] + 64 > redirect_count) begin
+          if (trace_entry[i].source == SRC_NONE && late < 0) begin
+            late = redirect_cycle[trace_count[i] % 64] - taken_cycle;
+          end
+          if (i == 0 || trace_count[i] != trace_count[i - 1]) begin
+            epochs++;
+          end
+        end
+      end
+      if (late >= 0) begin
+        fail($sformatf("%s: prediction still off in an epoch begun %0d cycles after the edge that took the reset",
+                       what, late));
+      end else if (epochs == 0) begin
+        fail($sformatf("%s: no epoch begun after the bound", what));
+      end else begin
+        observed++;
+      end
+    end else begin
+      predict_after_init(registers.control[0], what);
+      ring_read(6'h00, value);
+      observed++;
+    end
+    // status counters and the next step's setting
+    redirect_count_exact(what);
+    if (registers.control != 8'h03) begin
+      ring_write(6'h00, 8'h03);
+    end
+  endtask
+
+  task automatic test_handshake_resets();
+    int oldest;
+    int observed;
+    string names [3];
+    names = '{"ring_reset_alone", "core_reset_alone", "both_resets"};
+    wait_initialized();
+    train_enable = 1'b0;
+    be_redirects = 1'b0;
+    q_ready_mode = 0;
+    warm(at_line(STRAIGHT_OFFSET), 1500);
+    q_ready_mode = 1;
+    for (int kind = 0; kind < 3; kind++) begin
+      oldest = 0;
+      observed = 0;
+      for (int position = -9; position <= config_bound; position++) begin
+        handshake_reset(kind, position, oldest, observed);
+      end
+      summary(names[kind], $sformatf("%0d resets from 9 cycles before the data byte to %0d after, %0d observed, oldest status snapshot %0d ring_clk cycles",
+                                     config_bound + 10, config_bound, observed, oldest));
+    end
+    default_modes();
+    resume_program();
+    cycles(1000);
+    summary("handshake_resets", totals());
+  endtask
+
+  //------------------------------------------------------------------------
   // redirects: late resolution (R1), the waiting entry (case a), redirects
   // across the L2 pipeline and between a miss and its fill (R8)
 
@@ -2684,6 +2924,76 @@ module trumpeter_bpu_tb;
       end
     end
     summary("r8_stale_fill", "fills around a redirect written without a restart and found by later lookups");
+
+    // A line misses, a redirect sends the predictor back to it, and the older
+    // epoch's fill is let through from 6 cycles before the redirect to 15
+    // after it. Its last beat then lands before the redirect, before the new
+    // lookup, between it and the new miss entry, or while the predictor waits
+    // for the new fill.
+    begin
+      int waited;
+      int found;
+      waited = 0;
+      found = 0;
+      fill_latency_min = 1;
+      fill_latency_max = 1;
+      for (int k = 0; k < STALE_SWEEP_LINES; k++) begin
+        logic [LINE_W-1:0] line;
+        int d;
+        int old_job;
+        int limit;
+        bit restarted;
+        d = k - 6;
+        line = window_line(STALE_OFFSET + 4 * (12 + k));
+        fill_port_enable = 1'b0;
+        redirect_to(address(line, 0));
+        wait_miss_of(line);
+        old_job = fill_job_count;
+        cycles(2);
+        trace_clear();
+        trace_on = 1'b1;
+        fork
+          begin
+            cycles(d > 0 ? d : 0);
+            fill_port_enable = 1'b1;
+            limit = cycle + 200;
+            while (fill_job.size() > 0 && fill_job[0] == old_job && cycle < limit) begin
+              @(core_tick);
+            end
+            fill_port_enable = 1'b0;
+          end
+          begin
+            cycles(d < 0 ? -d : 0);
+            redirect_to(address(line, 0), 14'(k), 4'(k));
+          end
+        join
+        cycles(60);
+        trace_on = 1'b0;
+        restarted = 1'b0;
+        foreach (trace_entry[i]) begin
+          restarted |= trace_count[i] == redirect_count && trace_entry[i].refill;
+        end
+        if (restarted) begin
+          fail($sformatf("fill of the older epoch, let through %0d cycles from the redirect, restarted the newer epoch", d));
+        end
+        if (awaiting_fill && awaited_miss.line == line) begin
+          waited++;
+          fill_port_enable = 1'b1;
+          limit = cycle + 200;
+          while (!(stream_count == redirect_count && stream_last.refill) && cycle < limit) begin
+            @(core_tick);
+          end
+          if (cycle >= limit) begin
+            fail($sformatf("no refill after the newer fill (older one let through %0d cycles from the redirect)", d));
+          end
+        end else begin
+          found++;
+        end
+      end
+      fill_port_enable = 1'b1;
+      summary("stale_fill_order", $sformatf("older fill let through from 6 cycles before the redirect to %0d after: %0d new miss entries waited for their own fill, %0d lookups found the older fill",
+                                            STALE_SWEEP_LINES - 7, waited, found));
+    end
     default_modes();
     resume_program();
     q_ready_mode = 1;
@@ -3286,6 +3596,7 @@ module trumpeter_bpu_tb;
     bit fell;
     wait_initialized();
     train_enable = 1'b0;
+    train_decoys = 1'b1;
     q_ready_mode = 0;
     warm(at_line(STRAIGHT_OFFSET), 1500);
     drain();
@@ -3502,6 +3813,7 @@ module trumpeter_bpu_tb;
       "resets": test_resets();
       "random_start": test_random_start();
       "reset_sweep": test_reset_sweep();
+      "handshake_resets": test_handshake_resets();
       "redirects": test_redirects();
       "fills": test_fills();
       "prefetch": test_prefetch();
