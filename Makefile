@@ -125,15 +125,26 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
 	  > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -5 $(LAYOUT_DIR)/gds.log; exit 1; }
 
 # Sign-off of one outline, then the layout's own checks; every part runs, and
-# the target fails if any part does
-SIGNOFF_OUT := $(BUILD)/signoff/full$(if $(filter-out base,$(OUTLINE)),-$(OUTLINE))
+# the target fails if any part does. Without OUTLINE on the command line, both
+# outlines in turn. Each run records its figures in runs/signoff.csv.
+OUTLINES := base strip
+SIGNOFF_OUT = $(BUILD)/signoff/full-$(OUTLINE)
+ifeq ($(origin OUTLINE),file)
+signoff:
+	status=0; \
+	for outline in $(OUTLINES); do \
+	  $(MAKE) --no-print-directory signoff OUTLINE=$$outline || status=1; \
+	done; \
+	exit $$status
+else
 signoff: final
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -D outline=$(OUTLINE) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN).toml -D outline=$(OUTLINE) --record --out $(SIGNOFF_OUT) || status=1; \
 	for check in targets-final targets-final-case targets-case scan-check kept-pins; do \
 	  $(MAKE) --no-print-directory $$check OUTLINE=$(OUTLINE) || status=1; \
 	done; \
 	exit $$status
+endif
 
 # Supply feed points of the outline's own straps, into its sign-off power
 # section (committed, since the sign-off reads it from the checkout)
@@ -150,7 +161,7 @@ signoff-quick: final
 test: bench reset-check ci
 
 # The testbench and its mutants, by the sign-off command's function checks
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	signoff run signoff/$(DESIGN).toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
@@ -246,11 +257,13 @@ kept-pins:
 	! tclsh flow/checks/kept_pins.tcl $(BUILD)/base/placed.def $(BUILD)/strip/moved_pin.def > $(BUILD)/strip/moved_pin_check.log
 	grep -q 'MISS: fetch_q_data\[73\] differs' $(BUILD)/strip/moved_pin_check.log
 
-# Picture of the routed layout
-picture: $(LAYOUT_DIR)/final.def
-	LAYOUT_DEF=$(LAYOUT_DIR)/final.def PICTURE=$(LAYOUT_DIR)/final.png PICTURE_RESOLUTION=0.2 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
-	convert $(LAYOUT_DIR)/final.png -dither None -colors 8 -strip doc/layout_$(OUTLINE).png
+# Picture of the routed layout. It reads the DEF that make final leaves and
+# stops if it is missing, so this target never rebuilds the layout.
+picture:
+	@test -s $(LAYOUT_DIR)/final.def || { echo "$(LAYOUT_DIR)/final.def is missing: run make final OUTLINE=$(OUTLINE) first"; exit 1; }
+	LAYOUT_DEF=$(LAYOUT_DIR)/final.def PICTURE=$(LAYOUT_DIR)/final.png PICTURE_WIDTH=1200 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+	convert $(LAYOUT_DIR)/final.png -dither None -colors 32 -strip doc/layout_$(OUTLINE).png
 
 # Hand-off views of the routed layout: abstract, netlist, GDS, and for each
 # corner the parasitics and a timing model, for each mode the constraints as
@@ -260,37 +273,69 @@ picture: $(LAYOUT_DIR)/final.def
 # are an input of every stage, and a command line of their own would start the
 # flow again from synthesis.
 VIEWS_DIR := $(LAYOUT_DIR)/views
+VIEW_OUTLINES := base strip
 VIEW_CORNERS := ss tt ff
-VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
-  $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc $(VIEWS_DIR)/$(DESIGN).lef \
-  $(VIEWS_DIR)/final.v $(VIEWS_DIR)/final.gds
+VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/final.v $(VIEWS_DIR)/final.gds \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
+  $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
 VIEW_RUN = START=$(LAYOUT_DIR)/final.odb VIEWS=$(VIEWS_DIR) $(LAYOUT_QUERY) flow/views.tcl
+VIEW_CHECK = LAYOUT_DEF=$(LAYOUT_DIR)/final.def openroad -no_splash -threads 1 -exit flow/checks/views.tcl
 
+.PHONY: views-all views-case
+
+# Without OUTLINE on the command line, both outlines
+ifeq ($(origin OUTLINE),file)
+views: views-all
+else
 views: $(VIEW_FILES)
-	VIEWS=$(VIEWS_DIR) openroad -no_splash -threads 1 -exit flow/checks/views.tcl > $(VIEWS_DIR)/check.log 2>&1 \
+	VIEWS=$(VIEWS_DIR) $(VIEW_CHECK) > $(VIEWS_DIR)/check.log 2>&1 \
 	  || { grep MISS $(VIEWS_DIR)/check.log; tail -3 $(VIEWS_DIR)/check.log; exit 1; }
-	tail -1 $(VIEWS_DIR)/check.log
+	grep '^views: .* read back' $(VIEWS_DIR)/check.log
+endif
+
+views-all:
+	for outline in $(VIEW_OUTLINES); do $(MAKE) --no-print-directory views OUTLINE=$$outline || exit 1; done
+
+# The read-back check must find each fault of the copy of the views that
+# tests/cases/broken_views.tcl breaks
+VIEWS_BROKEN := $(LAYOUT_DIR)/views_broken
+views-case: $(VIEW_FILES)
+	tclsh tests/cases/broken_views.tcl $(VIEWS_DIR) $(VIEWS_BROKEN) > $(LAYOUT_DIR)/views_broken.log 2>&1
+	! VIEWS=$(VIEWS_BROKEN) $(VIEW_CHECK) > $(VIEWS_BROKEN)/check.log 2>&1
+	grep -q 'MISS: obstruction on LVTN, a layer of type implant' $(VIEWS_BROKEN)/check.log
+	grep -q 'MISS: signal pin .* has a shape on M8' $(VIEWS_BROKEN)/check.log
+	grep -q 'MISS: $(DESIGN)_ff: 1 abstract pins missing' $(VIEWS_BROKEN)/check.log
+	@echo "the read-back check found each fault of the broken views"
 
 $(LAYOUT_DIR)/final.odb:
 	@echo "$@ is missing: run make final OUTLINE=$(OUTLINE) first"; exit 1
 
+$(VIEWS_DIR):
+	mkdir -p $@
+
+$(VIEWS_DIR)/$(DESIGN)_ss.spef: $(LAYOUT_DIR)/final.odb flow/views.tcl | $(VIEWS_DIR)
+	VIEW=parasitics $(VIEW_RUN) > $(VIEWS_DIR)/parasitics.log 2>&1 || { tail -5 $(VIEWS_DIR)/parasitics.log; exit 1; }
+
+# The kit's extraction rules hold one set of wire values, so every corner's
+# parasitics are the one extraction.
+$(VIEWS_DIR)/$(DESIGN)_tt.spef $(VIEWS_DIR)/$(DESIGN)_ff.spef: $(VIEWS_DIR)/$(DESIGN)_ss.spef
+	cp $< $@
+
 # The timing models come from a copy of the functional constraints without
 # the input driving cells, which the model would count into every arc.
-$(VIEWS_DIR)/func_views.sdc: constraints/func.sdc flow/views_sdc.py
-	@mkdir -p $(@D)
+$(VIEWS_DIR)/func_views.sdc: constraints/func.sdc flow/views_sdc.py | $(VIEWS_DIR)
 	python3 flow/views_sdc.py $< $@
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/final.odb $(VIEWS_DIR)/func_views.sdc flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/func_views.sdc flow/views.tcl
 	VIEW=$* SDC=$(VIEWS_DIR)/func_views.sdc $(VIEW_RUN) > $(VIEWS_DIR)/$*.log 2>&1 \
 	  || { tail -5 $(VIEWS_DIR)/$*.log; exit 1; }
 
-# The functional part also writes the abstract
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN)_ss.lib constraints/%.sdc flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) flow/views.tcl
 	VIEW=$* $(VIEW_RUN) > $(VIEWS_DIR)/$*.log 2>&1 || { tail -5 $(VIEWS_DIR)/$*.log; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN)_func.sdc
-	test -s $@
+$(VIEWS_DIR)/$(DESIGN).lef: $(LAYOUT_DIR)/final.odb flow/views.tcl | $(VIEWS_DIR)
+	VIEW=abstract $(VIEW_RUN) > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -5 $(VIEWS_DIR)/abstract.log; exit 1; }
 
-$(VIEWS_DIR)/final.v $(VIEWS_DIR)/final.gds: $(VIEWS_DIR)/final.%: $(LAYOUT_DIR)/final.odb
+$(VIEWS_DIR)/final.v $(VIEWS_DIR)/final.gds: $(VIEWS_DIR)/final.%: $(LAYOUT_DIR)/final.odb | $(VIEWS_DIR)
 	test -s $(LAYOUT_DIR)/final.$* && test ! $(LAYOUT_DIR)/final.$* -ot $(LAYOUT_DIR)/final.odb
 	cp $(LAYOUT_DIR)/final.$* $@
