@@ -9,6 +9,9 @@ SYNTHESIZE = THREADS=$(THREADS) gatesyn tools/synth.tcl
 # Layout: one flow script per call, then exit
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 
+# The layout tool's own settings, read by every stage
+export LAYOUT_SETTINGS := tools/layout_settings.tcl
+
 # Checks on a saved layout, single threaded
 LAYOUT_QUERY = laypnr -threads 1 -no_splash -exit
 
