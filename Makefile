@@ -64,7 +64,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(SYNTHESIZE) $(DESIGN) $(SYNTH_DIR) $(FTQ_DEPTH) > $(SYNTH_DIR)/synth.log 2>&1
 
 # Layout stages, one folder for each outline
-LAYOUT_COMMON := flow/setup.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk
+LAYOUT_COMMON := flow/setup.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk $(LAYOUT_SETTINGS)
 
 $(LAYOUT_DIR)/floorplan.sha: $(NETLIST) FORCE
 	$(call inputs,$(NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl,OUTLINE=$(OUTLINE))

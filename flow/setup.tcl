@@ -86,3 +86,8 @@ set_wire_rc -clock -layer M5
 # Cells kept out: weak sizes, latches, falling-edge flops, the flop without a
 # scan twin, and clock gates (the RTL instantiates its own)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* SDFL* ICG*}
+
+# Settings that belong to one layout tool are kept with the tools
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+  source $::env(LAYOUT_SETTINGS)
+}
