@@ -613,6 +613,11 @@ complete in the ring domain, and a ring reset during core traffic changes only
 the configuration, as a write of the reset values would. Both resets are
 asserted asynchronously and released through their own synchronizer.
 
+In test mode (``scan_mode`` high) each reset pin bypasses its synchronizer.
+The reset is asserted as above and ends at the first rising edge at which the
+pin is sampled high, two edges earlier than in functional use; every time
+above that counts from the end of a reset counts from that edge.
+
 Where requests meet
 -------------------
 

@@ -165,8 +165,9 @@ figures.
        cycle (prediction and prefetch, turned off before, must come back),
        both together, the start redirect in each of the first four
        cycles after the reset ends and one a cycle too early, four redirects
-       in those cycles, long resets, a core reset during initialization, fill
-       and training offered during every reset and initialization
+       in those cycles, both resets in test mode (see `Mutants`_), long
+       resets, a core reset during initialization, fill and training offered
+       during every reset and initialization
      - R6
      - Resets, Redirect
    * - ``random_start``
@@ -342,8 +343,8 @@ Mutants
 -------
 
 The mutant check of the sign-off command, run on the present RTL and bench,
-caught 27 of 30 mutants over all modules and 18 of 20 in control logic (bars
-26 and 14). Mutant 17 was set aside by the sign-off's own rule. Five mutants
+caught 28 of 30 mutants over all modules and 18 of 20 in control logic (bars
+26 and 14). Mutant 17 was set aside by the sign-off's own rule. Four mutants
 survive, and no proof ruled on any of them within its time, so they stay
 listed survivors. The draw follows the RTL, so the synchronizer mutant that
 was 15 before the reset synchronizer's test mux became kit cells is now 16.
@@ -400,8 +401,47 @@ ports.
        lets run. Write latency and status age are unchanged at the ports.
 
 Mutant 14 came with the kit-cell test mux. It holds ``scan_mode`` at 0 on the
-core reset's mux input, which matters only in test mode, and functional runs
-never raise ``scan_mode``. No test was added for it.
+core reset's mux input, so that in test mode the core reset never ends. It is
+now caught by ``resets``, sub-test ``test_mode``, which is the only place
+where the bench raises ``scan_mode``.
+
+The interface says only that test mode bypasses the reset synchronizers, so
+we added to its section Resets what that means at the ports: each reset then
+ends at the first rising edge at which its pin is sampled high, two edges
+earlier than in functional use. The sub-test pulls both pins low, raises
+``scan_mode`` while they are low (``scan_en`` stays low) and releases the
+pins early in a cycle. A redirect is offered at every edge in reset, the
+start redirect only at the first edge with ``rst_n`` high, and a
+``RUNAHEAD`` read waits so that its header meets the first ``ring_clk`` edge
+with ``ring_rst_n`` high. The first entry must come from the start redirect,
+both readies must rise 256 to 260 cycles after that first edge, and the read
+must return the reset value of ``RUNAHEAD``. Both resets are then asserted and released again in test
+mode at a random point of the cycle, and a last pair, with ``scan_mode``
+lowered while the pins are low, brings the block back to functional mode
+under the same checks, two edges later. The run then goes on as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - copy of the RTL
+     - ``resets``
+   * - mux input ``A1`` of the core reset tied low, as mutant 14
+     - fails: ``fetch_fill_ready`` still low 80 cycles after initialization
+   * - core reset's ``scan_mode`` tied low
+     - fails: the start redirect at the first edge is not taken
+   * - ring reset's ``scan_mode`` tied low
+     - fails: ``ring_out`` 00 where the forwarded header 81 is due
+   * - core reset's test-mode path taken from the synchronizer through four
+       more flops
+     - fails: the start redirect at the first edge is not taken, and the
+       readies rise 263 edges after the first edge with ``rst_n`` high
+   * - present RTL
+     - passes; ``fetch_fill_ready`` rose 257 edges after the first edge with
+       ``rst_n`` high in test mode and 259 in functional mode
+
+The second copy shows why the redirect is the sharp check: the readies'
+window of 256 to 260 cycles is wider than the two missing edges.
 
 Resets across the crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -150,11 +150,15 @@ module trumpeter_bpu_tb;
   end
 
   // Core-domain reset state. The reset ends at edge R, the third rising edge
-  // after rst_n rises; edges before R take no transfer.
+  // after rst_n rises, or in test mode the first; edges before R take no
+  // transfer.
   bit core_reset_edge;
   bit core_running;
   int rise_edges;
   int reset_end_cycle;
+  int pin_release_cycle;
+  int fill_ready_rise;
+  int train_ready_rise;
   int core_reset_count;
   bit first_reset_seen;
   int power_up_edges;
@@ -418,6 +422,7 @@ module trumpeter_bpu_tb;
   bit be_redirects;
   bit offer_in_reset;
   bit redirect_before_end;
+  bit redirect_in_reset;
   bit q_ready_once;
   bit probe_ready_once;
   bit icache_fill;
@@ -494,6 +499,11 @@ module trumpeter_bpu_tb;
   // count at each of the last 16 ring_clk edges
   localparam int STATUS_AGE = 12;
   logic [7:0] redirect_seen [16];
+
+  // Edges with the pin high that still belong to the reset, none in test mode
+  function automatic int release_edges();
+    return (scan_mode === 1'b1) ? 0 : 2;
+  endfunction
 
   //------------------------------------------------------------------------
   // Resets of the bench's own models
@@ -589,6 +599,12 @@ module trumpeter_bpu_tb;
         fail($sformatf("port open during initialization, %0d cycles after the reset ended", cycle - reset_end_cycle));
       end
     end
+    if (core_running && fill_ready_rise < 0 && fetch_fill_ready) begin
+      fill_ready_rise = cycle + 1 - reset_end_cycle;
+    end
+    if (core_running && train_ready_rise < 0 && be_train_ready) begin
+      train_ready_rise = cycle + 1 - reset_end_cycle;
+    end
     if (core_running && cycle == reset_end_cycle + INIT_CYCLES + 80) begin
       if (!fetch_fill_ready && fill_queue.size() == 0) begin
         fail("fetch_fill_ready still low 80 cycles after initialization");
@@ -653,7 +669,10 @@ module trumpeter_bpu_tb;
   always @(negedge clk) begin
     bit next_runs;
     check_core_outputs();
-    next_runs = rst_n && (core_running || rise_edges >= 2);
+    next_runs = rst_n && (core_running || rise_edges >= release_edges());
+    if (next_runs && !core_running && release_edges() == 0 && be_auto_start && !be_redirect_pending) begin
+      schedule_start();
+    end
     pend_q = 1'b0;
     pend_fill = 1'b0;
     pend_probe = 1'b0;
@@ -729,6 +748,10 @@ module trumpeter_bpu_tb;
       pend_redirect_forced = 1'b0;
     end
     pend_redirect = be_redirect_valid;
+    if (!next_runs && redirect_in_reset) begin
+      be_redirect_valid = 1'b1;
+      be_redirect_data = {4'd6, 14'h2aaa, address(window_line(PARK_OFFSET), 5)};
+    end
     if (!next_runs && rst_n && !core_running && rise_edges == 1 && redirect_before_end) begin
       // one edge too early: the block must not take it
       be_redirect_valid = 1'b1;
@@ -777,6 +800,9 @@ module trumpeter_bpu_tb;
     q_taken_last = 1'b0;
     probe_taken_last = 1'b0;
     config_expire();
+    if (rst_n && !core_running && rise_edges == 0) begin
+      pin_release_cycle = cycle;
+    end
     if (!rst_n) begin
       if (!core_reset_edge || core_running) begin
         core_reset_count++;
@@ -788,7 +814,7 @@ module trumpeter_bpu_tb;
       core_running = 1'b0;
       rise_edges = 0;
       reset_core_models();
-    end else if (!core_running && rise_edges < 2) begin
+    end else if (!core_running && rise_edges < release_edges()) begin
       rise_edges++;
       core_reset_edge = 1'b1;
       reset_core_models();
@@ -799,6 +825,13 @@ module trumpeter_bpu_tb;
       if (!core_running) begin
         core_running = 1'b1;
         reset_end_cycle = cycle;
+        fill_ready_rise = -1;
+        train_ready_rise = -1;
+        // a test-mode pin released after the falling edge gets its start
+        // redirect one edge later
+        if (release_edges() == 0 && be_auto_start && !be_redirect_pending) begin
+          schedule_start();
+        end
         if (cfg_now != default_config()) begin
           config_hold(default_config(), cycle + config_bound);
         end
@@ -1714,7 +1747,7 @@ module trumpeter_bpu_tb;
         end
       end
     end
-    next_runs = ring_rst_n && (ring_running || ring_rise_edges >= 2);
+    next_runs = ring_rst_n && (ring_running || ring_rise_edges >= release_edges());
     ring_byte = 8'h00;
     if (next_runs && ring_send.size() > 0) begin
       ring_byte = ring_send.pop_front();
@@ -1728,7 +1761,7 @@ module trumpeter_bpu_tb;
     logic [5:0] address;
     ring_cycle++;
     ring_expected_valid = 1'b0;
-    if (!ring_rst_n || (!ring_running && ring_rise_edges < 2)) begin
+    if (!ring_rst_n || (!ring_running && ring_rise_edges < release_edges())) begin
       if (!ring_rst_n) begin
         ring_rise_edges = 0;
       end else begin
@@ -1938,6 +1971,7 @@ module trumpeter_bpu_tb;
     be_redirects = 1'b1;
     offer_in_reset = 1'b0;
     redirect_before_end = 1'b0;
+    redirect_in_reset = 1'b0;
     q_ready_once = 1'b0;
     probe_ready_once = 1'b0;
     icache_fill = 1'b1;
@@ -2328,6 +2362,94 @@ module trumpeter_bpu_tb;
   //------------------------------------------------------------------------
   // resets: each reset alone and together, in mid-traffic, at the minimum length
 
+  // Both pins low, scan_mode changed while they are, pins released early in a
+  // cycle. The bench then drives the first edge after the release, where a
+  // waiting RUNAHEAD read sends its header.
+  task automatic mode_change_reset(bit mode);
+    @(core_tick);
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    cycles(CORE_RESET_MIN / 2);
+    scan_mode = mode;
+    ring_send.delete();
+    ring_send.push_back({2'b10, 6'h01});
+    ring_send.push_back(8'h00);
+    ring_send.push_back(8'h5a);
+    ring_cycles(RING_RESET_MIN + 1);
+    #(0.2 * ring_period_ns);
+    ring_rst_n = 1'b1;
+    cycles(3);
+    #(0.25 * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // Checks after a change of mode; the ring model checks the read
+  task automatic after_mode_change(string what, output int ready_from_pin);
+    trace_clear();
+    trace_on = 1'b1;
+    wait_initialized();
+    cycles(400);
+    trace_on = 1'b0;
+    if (trace_count.size() == 0) begin
+      fail($sformatf("%s: start redirect at the edge that ends the reset not taken, no queue entry", what));
+    end else if (trace_count[0] != 1 || entry_address(trace_entry[0]) != be_start) begin
+      fail($sformatf("%s: first entry of epoch count %0d at %h, expected the start redirect's %h", what,
+                     trace_count[0], entry_address(trace_entry[0]), be_start));
+    end
+    if (fill_ready_rise < 0 || train_ready_rise < 0) begin
+      fail($sformatf("%s: readies still low %0d cycles after the reset ended", what, cycle - reset_end_cycle));
+    end else if (fill_ready_rise < INIT_CYCLES || fill_ready_rise > INIT_CYCLES + 4 ||
+                 train_ready_rise < INIT_CYCLES || train_ready_rise > INIT_CYCLES + 4) begin
+      fail($sformatf("%s: fetch_fill_ready high from edge R+%0d and be_train_ready from R+%0d, not within 256 to 260",
+                     what, fill_ready_rise, train_ready_rise));
+    end
+    ready_from_pin = reset_end_cycle + fill_ready_rise - pin_release_cycle;
+  endtask
+
+  // In test mode each reset pin bypasses its synchronizer, so a reset ends
+  // at the first edge at which the pin is sampled high. A redirect offered
+  // at every edge before then must not be taken, and the start redirect
+  // offered at that first edge alone must be.
+  task automatic test_mode_resets();
+    int test_ready;
+    int test_random_ready;
+    int functional_ready;
+    redirect_in_reset = 1'b1;
+    mode_change_reset(1'b1);
+    after_mode_change("test mode", test_ready);
+
+    // test-mode resets at a random phase
+    redirect_in_reset = 1'b0;
+    cycles(1500);
+    fork
+      core_reset(CORE_RESET_MIN);
+      ring_reset(RING_RESET_MIN);
+    join
+    trace_clear();
+    trace_on = 1'b1;
+    wait_initialized();
+    cycles(400);
+    trace_on = 1'b0;
+    if (trace_count.size() == 0 || trace_count[0] != 1) begin
+      fail("test-mode reset at a random phase: first entry not of epoch 1");
+    end
+    if (fill_ready_rise < INIT_CYCLES || fill_ready_rise > INIT_CYCLES + 4) begin
+      fail($sformatf("test-mode reset at a random phase: fetch_fill_ready high from edge R+%0d (-1: never)",
+                     fill_ready_rise));
+    end
+    test_random_ready = reset_end_cycle + fill_ready_rise - pin_release_cycle;
+    cycles(1500);
+
+    // back to functional mode through a reset
+    redirect_in_reset = 1'b1;
+    mode_change_reset(1'b0);
+    after_mode_change("functional mode after test mode", functional_ready);
+    redirect_in_reset = 1'b0;
+    summary("test_mode", $sformatf("fetch_fill_ready up %0d and %0d edges after the first edge with rst_n high in test mode, %0d in functional mode",
+                                   test_ready, test_random_ready, functional_ready));
+  endtask
+
   task automatic test_resets();
     logic [7:0] value;
     int count;
@@ -2429,6 +2551,8 @@ module trumpeter_bpu_tb;
       fail("redirects in the first four cycles after reset: the predictor did not start at the last one");
     end
     summary("first_cycles", "start redirect taken in each of the first four cycles after the reset ends");
+
+    test_mode_resets();
 
     // long resets in mid-traffic, and a core reset during initialization
     cycles(1000);
@@ -3884,6 +4008,9 @@ module trumpeter_bpu_tb;
     core_running = 1'b0;
     rise_edges = 0;
     reset_end_cycle = 0;
+    pin_release_cycle = 0;
+    fill_ready_rise = -1;
+    train_ready_rise = -1;
     core_reset_count = 0;
     first_reset_seen = 1'b0;
     power_up_edges = 0;
