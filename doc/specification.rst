@@ -552,16 +552,21 @@ routed layout, and the scan shift simulation on the final netlist. CI runs the
 lock, design and bench checks, the flow through global placement with
 equivalence of its netlist, the early sign-off on the placed design, and a
 script that holds the placed design to the floorplan and scan targets. ``make
-signoff OUTLINE=base`` (or ``strip``) rebuilds that outline from a clean
-checkout and runs the command and these scripts. Each miss stands in ``signoff/pending`` with its figure until
-that run passes.
+signoff`` rebuilds both outlines from a clean checkout and runs the command
+and these scripts on each. A miss would stand in ``signoff/pending`` with its
+figure until that run passes; there is none.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0842ac1 (the fill-buffer fix that followed the
-first full sign-off run). The frozen netlist has 25,323 cells and 4,269 um2 of
-standard cells at synthesis, beside the 16,854 um2 of the 16 macros, and gives
-the base outline above (core 266.54 x 166.59 um, die 270.86 x 170.91 um) at
-49.94% starting utilization and 1.60:1. A later RTL change needs a reason from
-a report, a review or a failing test, and its commit says which.
+The RTL was frozen at commit 0842ac1 (the fill-buffer fix that followed the
+first full sign-off run). A later RTL change needs a reason from a report, a
+review or a failing test, and its commit says which. One followed: the
+sign-off's crossings report showed that synthesis had folded the ring reset's
+test mux into a gate with a consensus term, a structural path from the raw
+``ring_rst_n`` pin past its synchronizer. Commit c279e0f builds both test
+muxes from kept kit cells (an inverter and an AO22). The netlist of that RTL
+has 25,214 cells and 4,262 um2 of standard cells at synthesis (5,313 um2
+scan-inserted), beside the 16,854 um2 of the 16 macros, and starts the fixed
+outlines at 49.92% (base) and 56.00% (strip). Both outlines pass sign-off on it
+(``runs/strip_closure.rst``).

@@ -27,10 +27,12 @@ Records:
   failing items, fixes and final figures (run 7 passes)
 - ``views.rst``: the hand-off views and their read-back check
 - ``strip_rebuild.rst``: the strip outline on the mended grid misses setup
+- ``strip_closure.rst``: the cause of that miss, the strip's floorplan trials,
+  and the sign-off of both outlines on commit 0612333
 
 ``signoff.csv`` holds the figures of the last full sign-off run of each
 outline, written by the sign-off command's ``--record``. Runs named
 ``*-signoff`` are the layout that run judged; its own figures are in the row
 ``signoff-base`` (run 6) and ``signoff-base-7`` (run 7, which passed), from
-the sign-off command's timing at SS (setup) and FF (hold).
-
+the sign-off command's timing at SS (setup) and FF (hold). Rows ``signoff-base-0612333`` and
+``signoff-strip-0612333`` are the sign-off runs that passed both outlines.

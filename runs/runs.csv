@@ -31,3 +31,9 @@ eco-strip-signoff,eco,110.0,0.0,10.2,0,0,6404.4,38920
 signoff-base,sign-off,123.8,0.0,9.6,,0,6391.6,39022
 signoff-base-7,sign-off,142.9,0.0,9.0,,0,6415.1,38991
 final-strip-79931eb,final,-311.3,-37460.3,10.2,0,,,38948
+groute-strip-onerepair,global route,101.7,0.0,10.1,0,,,
+final-strip-6e6d112,final,127.3,0.0,10.1,0,0,,
+final-strip-split60,final,60.4,0.0,,0,0,,
+final-strip-split30,final,119.6,0.0,,0,0,,
+signoff-base-0612333,sign-off,111.4,0.0,9.7,,0,6395.3,38765
+signoff-strip-0612333,sign-off,132.5,0.0,9.2,,0,6391.4,38984

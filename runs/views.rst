@@ -130,10 +130,9 @@ outline before the sign-off runs, since the sign-off builds nothing.
 Results
 -------
 
-The figures below are from copies of the routed layouts of an earlier netlist,
-not from the signed-off layouts; they are to be measured again on those. The
-slacks are those of each model's own session, in functional mode, without
-input drivers. The earlier strip layout missed setup at SS.
+The figures below are from the signed-off layouts of commit 0612333
+(``make views``). The slacks are those of each model's own session, in
+functional mode, without input drivers.
 
 .. list-table::
    :header-rows: 1
@@ -145,17 +144,20 @@ input drivers. The earlier strip layout missed setup at SS.
      - FF setup / hold (ps)
    * - base
      - 270.864 x 170.910
-     - 149.8 / 25.4
-     - 247.5 / 16.5
-     - 295.6 / 10.1
+     - 117.1 / 19.9
+     - 226.6 / 13.9
+     - 282.1 / 10.1
    * - strip
      - 270.864 x 152.820
-     - -311.3 / 24.6
-     - 104.6 / 16.4
-     - 213.9 / 10.2
+     - 125.6 / 24.8
+     - 235.1 / 16.7
+     - 287.3 / 10.1
 
-In both outlines the abstract has 565 signal pins (257 on M5, 308 on M6) and
-VDD and VSS on M9, and obstructions on M1 to M9; each model has the 565 pins
-and 993 timing arc sets. ``make -j2 views`` took 162 s for both outlines, of
-which the read-back check took about 45 s an outline; ``make views-case``
-took about 45 s.
+In both outlines the abstract has 565 signal pins and VDD and VSS, and
+obstructions on M1 to M9 alone; each model has the 565 pins and 992 timing arc
+sets. The read-back check passed on both, and ``make views-case`` saw it fail
+on the broken copy of each outline's views.
+
+The timing models are not committed, so the sign-off's ``rebuilt`` check has
+nothing to judge (N/A). The generated views carry the layout tool's own
+banner, and make rebuilds them exactly from the committed scripts.
