@@ -2,7 +2,7 @@
 #
 #   make place OUTLINE=base|strip    the flow through detailed placement
 #   make cts route eco final         clock tree, routing, the ECO round and the GDS
-#   make signoff                     everything from a clean checkout, the sign-off
+#   make signoff [OUTLINE=...]       both outlines from a clean checkout, the sign-off
 #                                    command and the layout's own checks
 #   make scan-check                  scan shift simulation of the final netlist
 #   make targets-final               floorplan, scan and layer targets of the routed layout
@@ -10,8 +10,9 @@
 #   make ci                          the flow's part of it, on the base outline
 #   make reset-check                 the four-state reset simulation and its deliberate fault
 #   make kept-pins                   pins of the two outlines compared
-#   make picture                     a PNG of the routed layout
-#   make views OUTLINE=base|strip    hand-off views of the routed layout (after make final)
+#   make picture OUTLINE=base|strip  a PNG of the routed layout
+#   make views [OUTLINE=base|strip]  hand-off views of the routed layouts, both outlines by default
+#   make views-case                  the views read-back check on a broken copy
 #
 # FTQ_DEPTH=N synthesizes another queue depth than the RTL's default.
 
@@ -140,7 +141,7 @@ else
 signoff: final
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D outline=$(OUTLINE) --record --out $(SIGNOFF_OUT) || status=1; \
-	for check in targets-final targets-final-case targets-case scan-check kept-pins; do \
+	for check in targets-final targets-final-case targets-case scan-check kept-pins views views-case; do \
 	  $(MAKE) --no-print-directory $$check OUTLINE=$(OUTLINE) || status=1; \
 	done; \
 	exit $$status
@@ -303,6 +304,7 @@ views-case: $(VIEW_FILES)
 	tclsh tests/cases/broken_views.tcl $(VIEWS_DIR) $(VIEWS_BROKEN) > $(LAYOUT_DIR)/views_broken.log 2>&1
 	! VIEWS=$(VIEWS_BROKEN) $(VIEW_CHECK) > $(VIEWS_BROKEN)/check.log 2>&1
 	grep -q 'MISS: obstruction on LVTN, a layer of type implant' $(VIEWS_BROKEN)/check.log
+	grep -q 'MISS: obstruction on M3 reaches into the keep-out' $(VIEWS_BROKEN)/check.log
 	grep -q 'MISS: signal pin .* has a shape on M8' $(VIEWS_BROKEN)/check.log
 	grep -q 'MISS: $(DESIGN)_ff: 1 abstract pins missing' $(VIEWS_BROKEN)/check.log
 	@echo "the read-back check found each fault of the broken views"

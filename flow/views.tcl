@@ -78,8 +78,13 @@ switch $part {
   abstract {
     # The layout tool's abstract also blocks the implant layers, from the
     # cells' own obstructions. A top level sees only routing and cut layers, so
-    # the obstructions on other layers are left out of the written file.
+    # the obstructions on other layers are left out of the written file. The
+    # keep-out's own obstructions go too, since the chip places its monitor
+    # and sensor in that square.
     read_db $::env(START)
+    set die [[ord::get_db_block] getDieArea]
+    set keepout_left [expr {[$die xMax] / 1000.0 - 20.0}]
+    set keepout_bottom [expr {[$die yMax] / 1000.0 - 20.0}]
     set written $views/${top}_written.lef
     write_abstract_lef $written
     set tech [[ord::get_db] getTech]
@@ -106,6 +111,19 @@ switch $part {
         }
       } elseif {$obstructions && [lindex $words 0] ne "RECT"} {
         error "abstract: unexpected obstruction line '$line'"
+      } elseif {$obstructions && $kept} {
+        # A rectangle that reaches into the corner square is cut into the
+        # parts below it and west of it
+        lassign [lrange $words 1 4] x0 y0 x1 y1
+        if {$x1 > $keepout_left && $y1 > $keepout_bottom} {
+          if {$y0 < $keepout_bottom} {
+            puts $target [format "      RECT %s %s %s %.3f ;" $x0 $y0 $x1 $keepout_bottom]
+          }
+          if {$x0 < $keepout_left} {
+            puts $target [format "      RECT %s %.3f %.3f %s ;" $x0 [expr {max($y0, $keepout_bottom)}] $keepout_left $y1]
+          }
+          continue
+        }
       }
       if {$kept} {
         puts $target $line

@@ -59,8 +59,10 @@ The layout tool's abstract also blocked the threshold-voltage implant layers
 (LVTN, LVTP, SLVTN, SLVTP), taken from the cells' own obstructions. A top level
 routes over the block and reads only routing and cut layers, so the abstract
 keeps the obstructions on those layers alone and leaves out the others by the
-technology's layer types. An obstruction line that the script does not expect
-stops it.
+technology's layer types. It also leaves out the obstructions of the keep-out
+square at the northeast corner, which the floorplan reserves for the chip's
+process monitor and thermal sensor, so the chip can use that square. An
+obstruction line that the script does not expect stops it.
 
 Two builds of the same layout gave equal Liberty, LEF and SDC files.
 
@@ -76,15 +78,16 @@ any miss, on a file that is missing, or on a report that it cannot read:
   and gives the clocks ``clk`` and ``ring_clk``;
 - the abstract is the size of the layout's die, has a pin for each port of the
   netlist with the same direction, signal pins on M1 to M7 alone, VDD and VSS
-  on M8 and M9 alone, obstructions on each of M1 to M9, and no obstruction on
-  a layer that is not a routing or cut layer;
+  on M8 and M9 alone, obstructions on each of M1 to M9, no obstruction on
+  a layer that is not a routing or cut layer, and none reaching into the
+  keep-out;
 - each timing model has the abstract's signal pins, bit by bit, and timing
   arcs.
 
-``make views-case`` copies the base views with three faults: an obstruction on
-LVTN and the pin ``l2_pf_valid`` moved to M8 in the abstract, and that pin
-taken out of the FF model. The check must fail and name all three. It did on
-both outlines. The GDS is not read back; the target only checks that it is no
+``make views-case`` copies the views with four faults: an obstruction on
+LVTN, an M3 obstruction in the keep-out and the pin ``l2_pf_valid`` moved to
+M8 in the abstract, and that pin taken out of the FF model. The check must
+fail and name all four. It did on both outlines. The GDS is not read back; the target only checks that it is no
 older than the final database before copying it.
 
 What the views leave out

@@ -156,10 +156,16 @@ foreach name [dict keys $ports] {
 }
 
 # Obstructions on every routing layer, since the block uses them all, and on
-# routing and cut layers alone
+# routing and cut layers alone. The keep-out at the northeast corner stays
+# open for the chip's monitor and sensor.
 set blocked {}
+set keepout_left [expr {[$master getWidth] - 20000}]
+set keepout_bottom [expr {[$master getHeight] - 20000}]
 foreach box [$master getObstructions] {
   set layer [$box getTechLayer]
+  if {[$box xMax] > $keepout_left && [$box yMax] > $keepout_bottom} {
+    miss "obstruction on [$layer getName] reaches into the keep-out"
+  }
   dict incr blocked [$layer getName]
   if {[$layer getType] ni {ROUTING CUT}} {
     dict set foreign [$layer getName] [$layer getType]

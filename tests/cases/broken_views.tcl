@@ -1,6 +1,7 @@
-# A copy of the hand-off views with three faults that the read-back check must
-# find: an obstruction on the LVTN implant layer and a signal pin moved to M8 in
-# the abstract, and that pin taken out of the FF timing model.
+# A copy of the hand-off views with four faults that the read-back check must
+# find: an obstruction on the LVTN implant layer, an M3 obstruction in the
+# keep-out and a signal pin moved to M8 in the abstract, and that pin taken out
+# of the FF timing model.
 
 lassign $argv views broken
 set top trumpeter_bpu
@@ -39,6 +40,11 @@ foreach name [list final.v ${top}_ss.spef ${top}_tt.spef ${top}_ff.spef ${top}_f
 # Abstract
 set lef [slurp $views/$top.lef]
 set lef [replace_once $lef "  OBS\n" "  OBS\n    LAYER LVTN ;\n      RECT 10 10 20 20 ;\n" "obstructions"]
+if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $lef -> width height]} {
+  error "broken views: no SIZE in the abstract"
+}
+set corner "[expr {$width - 5}] [expr {$height - 5}] $width $height"
+set lef [replace_once $lef "  OBS\n" "  OBS\n    LAYER M3 ;\n      RECT $corner ;\n" "obstructions"]
 set at [string first "  PIN $pin\n" $lef]
 if {$at < 0 || ![regexp -start $at {      LAYER (M\d) ;\n} $lef -> layer]} {
   error "broken views: no shape of pin $pin"
@@ -55,4 +61,4 @@ if {$start < 0} {
 }
 set end [string first "\n    \}\n" $lib $start]
 spill $broken/${top}_ff.lib [string replace $lib $start [expr {$end + 6}] ""]
-puts "broken views in $broken: LVTN obstruction, $pin moved from $layer to M8, $pin dropped from the FF model"
+puts "broken views in $broken: LVTN obstruction, M3 obstruction in the keep-out, $pin moved from $layer to M8, $pin dropped from the FF model"
