@@ -27,6 +27,7 @@ Records:
   failing items, fixes and final figures (run 7 passes)
 - ``views.rst``: the hand-off views and their read-back check
 - ``strip_rebuild.rst``: the strip outline on the mended grid misses setup
+- ``release_1.0.rst``: the release run of commit 494537b, both outlines
 - ``strip_closure.rst``: the cause of that miss, the strip's floorplan trials,
   and the sign-off of both outlines on commit 0612333
 

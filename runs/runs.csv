@@ -37,3 +37,5 @@ final-strip-split60,final,60.4,0.0,,0,0,,
 final-strip-split30,final,119.6,0.0,,0,0,,
 signoff-base-0612333,sign-off,111.4,0.0,9.7,,0,6395.3,38765
 signoff-strip-0612333,sign-off,132.5,0.0,9.2,,0,6391.4,38984
+release-base-494537b,sign-off,111.4,0.0,9.7,,0,6395.3,38765
+release-strip-494537b,sign-off,132.5,0.0,9.2,,0,6391.4,38984
