@@ -53,6 +53,9 @@ for {set centre [expr {$previous_right + 5.4}]} {$centre + $pair_width / 2 < $co
   lappend centres $centre
 }
 
+# The grid generator takes the offset to the middle of the first strap, not
+# to its west edge, so each pair is laid half a strap (0.8 um) west of the
+# centre named above: the VSS strap's middle stands 2.4 um west of it.
 foreach centre $centres {
   set offset [expr {$centre - $pair_width / 2 - $core_left}]
   add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
