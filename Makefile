@@ -2,16 +2,19 @@
 #
 #   make place OUTLINE=base|strip    the flow through detailed placement
 #   make cts route eco final         clock tree, routing, the ECO round and the GDS
-#   make signoff [OUTLINE=...]       both outlines from a clean checkout, the sign-off
-#                                    command and the layout's own checks
+#   make signoff [OUTLINE=...]       both outlines and their ECOs from a clean checkout,
+#                                    the sign-off command and the layout's own checks
+#   make eco-final OUTLINE=...       late change 1 on the outline's routed layout
+#   make eco-signoff OUTLINE=...     its sign-off and own checks
 #   make scan-check                  scan shift simulation of the final netlist
 #   make targets-final               floorplan, scan and layer targets of the routed layout
 #   make test                        what CI runs: sign-off's function checks, the flow and its checks
 #   make ci                          the flow's part of it, on the base outline
 #   make reset-check                 the four-state reset simulation and its deliberate fault
 #   make kept-pins                   pins of the two outlines compared
-#   make picture OUTLINE=base|strip  a PNG of the routed layout
-#   make views [OUTLINE=base|strip]  hand-off views of the routed layouts, both outlines by default
+#   make picture OUTLINE=base|strip  a PNG of the routed layout (LEVEL=eco1: of its ECO)
+#   make views [OUTLINE=base|strip]  hand-off views, of both ECO layouts (release 1.1) by default;
+#                                    LEVEL= with OUTLINE gives a 1.0 layout's
 #   make views-case                  the views read-back check on a broken copy
 #
 # FTQ_DEPTH=N synthesizes another queue depth than the RTL's default.
@@ -29,6 +32,10 @@ include tools/tools.mk
 
 SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/$(OUTLINE)
+# The final layout that the checks, views and picture take: LEVEL=eco1 gives
+# the ECO's layout of the outline
+LEVEL ?=
+FINAL_DIR := $(BUILD)/$(if $(LEVEL),$(LEVEL)-)$(OUTLINE)
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 export FLOW_HOME DESIGN PLATFORM_DIR RTL_FILES OUTLINE
@@ -136,6 +143,10 @@ signoff:
 	for outline in $(OUTLINES); do \
 	  $(MAKE) --no-print-directory signoff OUTLINE=$$outline || status=1; \
 	done; \
+	for outline in $(OUTLINES); do \
+	  $(MAKE) --no-print-directory eco-signoff OUTLINE=$$outline || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco-kept-pins || status=1; \
 	exit $$status
 else
 signoff: final
@@ -158,8 +169,8 @@ signoff-quick: final
 	signoff run signoff/$(DESIGN).toml -D outline=$(OUTLINE) --only slack,electrical \
 	  --out $(BUILD)/signoff/quick$(if $(filter-out base,$(OUTLINE)),-$(OUTLINE))
 
-# What CI runs on every landing
-test: bench reset-check ci
+# What CI runs on every landing, the ECO's function checks and early run too
+test: bench reset-check ci eco-bench eco-early
 
 # The testbench and its mutants, by the sign-off command's function checks
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
@@ -199,21 +210,21 @@ targets: $(LAYOUT_DIR)/placed.odb
 	tail -1 $(LAYOUT_DIR)/targets.log
 
 # The same targets on the routed layout, with its wires' layers
-targets-final: $(LAYOUT_DIR)/final.def
-	LAYOUT_DB=$(LAYOUT_DIR)/final.odb $(LAYOUT_QUERY) flow/checks/targets.tcl > $(LAYOUT_DIR)/targets_final.log 2>&1 \
-	  || { grep MISS $(LAYOUT_DIR)/targets_final.log | head -20; exit 1; }
-	tail -1 $(LAYOUT_DIR)/targets_final.log
+targets-final: $(FINAL_DIR)/final.def
+	LAYOUT_DB=$(FINAL_DIR)/final.odb $(LAYOUT_QUERY) flow/checks/targets.tcl > $(FINAL_DIR)/targets_final.log 2>&1 \
+	  || { grep MISS $(FINAL_DIR)/targets_final.log | head -20; exit 1; }
+	tail -1 $(FINAL_DIR)/targets_final.log
 
 # On the routed layout they must find each fault of
 # tests/cases/broken_routed_targets.tcl
-targets-final-case: $(LAYOUT_DIR)/final.def
-	LAYOUT_DB=$(LAYOUT_DIR)/final.odb BROKEN_DB=$(LAYOUT_DIR)/broken_final.odb \
-	  $(LAYOUT_QUERY) tests/cases/broken_routed_targets.tcl > $(LAYOUT_DIR)/broken_final.log 2>&1
-	! LAYOUT_DB=$(LAYOUT_DIR)/broken_final.odb $(LAYOUT_QUERY) flow/checks/targets.tcl > $(LAYOUT_DIR)/broken_final_targets.log 2>&1
-	grep -q 'MISS: [0-9]* of [0-9]* cells are SLVT' $(LAYOUT_DIR)/broken_final_targets.log
-	grep -q 'MISS: utilization' $(LAYOUT_DIR)/broken_final_targets.log
-	grep -q 'MISS: .* lies in the keep-out' $(LAYOUT_DIR)/broken_final_targets.log
-	grep -q 'MISS: .* has a wire or via on M8' $(LAYOUT_DIR)/broken_final_targets.log
+targets-final-case: $(FINAL_DIR)/final.def
+	LAYOUT_DB=$(FINAL_DIR)/final.odb BROKEN_DB=$(FINAL_DIR)/broken_final.odb \
+	  $(LAYOUT_QUERY) tests/cases/broken_routed_targets.tcl > $(FINAL_DIR)/broken_final.log 2>&1
+	! LAYOUT_DB=$(FINAL_DIR)/broken_final.odb $(LAYOUT_QUERY) flow/checks/targets.tcl > $(FINAL_DIR)/broken_final_targets.log 2>&1
+	grep -q 'MISS: [0-9]* of [0-9]* cells are SLVT' $(FINAL_DIR)/broken_final_targets.log
+	grep -q 'MISS: utilization' $(FINAL_DIR)/broken_final_targets.log
+	grep -q 'MISS: .* lies in the keep-out' $(FINAL_DIR)/broken_final_targets.log
+	grep -q 'MISS: .* has a wire or via on M8' $(FINAL_DIR)/broken_final_targets.log
 	@echo "the target checks found each fault of the broken routed layout"
 
 # The target checks must find each fault of tests/cases/broken_targets.tcl
@@ -229,19 +240,19 @@ targets-case: $(LAYOUT_DIR)/placed.odb
 # Scan shift through every chain of the final netlist, with cell models made
 # from the kit's Liberty; it must also fail on the netlist whose chain
 # tests/cases/broken_scan_chain.py cuts
-SCAN_DIR := $(LAYOUT_DIR)/scan
+SCAN_DIR := $(FINAL_DIR)/scan
 SCAN_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_L.sv
 CELL_LIBERTY = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_*.lib) \
   $(foreach group,INVBUF SIMPLE AO OA,$(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib.gz)))
 SCAN_RUN = $(SIMULATE) $(SCAN_DIR)/cells.v $(SCAN_MODELS) $(1) tests/scan/scan_shift_tb.sv --top scan_shift_tb \
-  $$(awk '{printf "+chain%d=%d ", $$1, $$2}' $(LAYOUT_DIR)/scan_chains.txt) \
-  +scan_flops=$$(grep -c '^ *SDFH' $(LAYOUT_DIR)/final.v)
-scan-check: $(LAYOUT_DIR)/final.def
+  $$(awk '{printf "+chain%d=%d ", $$1, $$2}' $(FINAL_DIR)/scan_chains.txt) \
+  +scan_flops=$$(grep -c '^ *SDFH' $(FINAL_DIR)/final.v)
+scan-check: $(FINAL_DIR)/final.def
 	@mkdir -p $(SCAN_DIR)
-	python3 tests/scan/cell_models.py $(LAYOUT_DIR)/final.v $(SCAN_DIR)/cells.v $(CELL_LIBERTY) > $(SCAN_DIR)/models.log
-	$(call SCAN_RUN,$(LAYOUT_DIR)/final.v) > $(SCAN_DIR)/good.log 2>&1 || { grep MISS $(SCAN_DIR)/good.log | head; tail -3 $(SCAN_DIR)/good.log; exit 1; }
+	python3 tests/scan/cell_models.py $(FINAL_DIR)/final.v $(SCAN_DIR)/cells.v $(CELL_LIBERTY) > $(SCAN_DIR)/models.log
+	$(call SCAN_RUN,$(FINAL_DIR)/final.v) > $(SCAN_DIR)/good.log 2>&1 || { grep MISS $(SCAN_DIR)/good.log | head; tail -3 $(SCAN_DIR)/good.log; exit 1; }
 	grep 'SCAN-SHIFT PASS' $(SCAN_DIR)/good.log
-	python3 tests/cases/broken_scan_chain.py $(LAYOUT_DIR)/final.v $(SCAN_DIR)/broken.v > $(SCAN_DIR)/broken_netlist.log
+	python3 tests/cases/broken_scan_chain.py $(FINAL_DIR)/final.v $(SCAN_DIR)/broken.v > $(SCAN_DIR)/broken_netlist.log
 	! $(call SCAN_RUN,$(SCAN_DIR)/broken.v) > $(SCAN_DIR)/broken.log 2>&1
 	grep -q 'SCAN-SHIFT FAIL' $(SCAN_DIR)/broken.log
 	@echo "scan shift passes, and fails on the cut chain"
@@ -261,10 +272,10 @@ kept-pins:
 # Picture of the routed layout. It reads the DEF that make final leaves and
 # stops if it is missing, so this target never rebuilds the layout.
 picture:
-	@test -s $(LAYOUT_DIR)/final.def || { echo "$(LAYOUT_DIR)/final.def is missing: run make final OUTLINE=$(OUTLINE) first"; exit 1; }
-	LAYOUT_DEF=$(LAYOUT_DIR)/final.def PICTURE=$(LAYOUT_DIR)/final.png PICTURE_WIDTH=1200 \
-	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
-	convert $(LAYOUT_DIR)/final.png -dither None -colors 32 -strip doc/layout_$(OUTLINE).png
+	@test -s $(FINAL_DIR)/final.def || { echo "$(FINAL_DIR)/final.def is missing: build the layout first"; exit 1; }
+	LAYOUT_DEF=$(FINAL_DIR)/final.def PICTURE=$(FINAL_DIR)/final.png PICTURE_WIDTH=1200 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+	convert $(FINAL_DIR)/final.png -dither None -colors 32 -strip doc/layout_$(if $(LEVEL),$(LEVEL)_)$(OUTLINE).png
 
 # Hand-off views of the routed layout: abstract, netlist, GDS, and for each
 # corner the parasitics and a timing model, for each mode the constraints as
@@ -273,18 +284,18 @@ picture:
 # The sessions are the single-threaded ones of the checks: the tool settings
 # are an input of every stage, and a command line of their own would start the
 # flow again from synthesis.
-VIEWS_DIR := $(LAYOUT_DIR)/views
+VIEWS_DIR := $(FINAL_DIR)/views
 VIEW_OUTLINES := base strip
 VIEW_CORNERS := ss tt ff
 VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/final.v $(VIEWS_DIR)/final.gds \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
   $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
-VIEW_RUN = START=$(LAYOUT_DIR)/final.odb VIEWS=$(VIEWS_DIR) $(LAYOUT_QUERY) flow/views.tcl
-VIEW_CHECK = LAYOUT_DEF=$(LAYOUT_DIR)/final.def openroad -no_splash -threads 1 -exit flow/checks/views.tcl
+VIEW_RUN = START=$(FINAL_DIR)/final.odb VIEWS=$(VIEWS_DIR) $(LAYOUT_QUERY) flow/views.tcl
+VIEW_CHECK = LAYOUT_DEF=$(FINAL_DIR)/final.def openroad -no_splash -threads 1 -exit flow/checks/views.tcl
 
 .PHONY: views-all views-case
 
-# Without OUTLINE on the command line, both outlines
+# Without OUTLINE on the command line, both outlines of release 1.1
 ifeq ($(origin OUTLINE),file)
 views: views-all
 else
@@ -294,14 +305,15 @@ views: $(VIEW_FILES)
 	grep '^views: .* read back' $(VIEWS_DIR)/check.log
 endif
 
+VIEW_LEVEL ?= eco1
 views-all:
-	for outline in $(VIEW_OUTLINES); do $(MAKE) --no-print-directory views OUTLINE=$$outline || exit 1; done
+	for outline in $(VIEW_OUTLINES); do $(MAKE) --no-print-directory views OUTLINE=$$outline LEVEL=$(VIEW_LEVEL) || exit 1; done
 
 # The read-back check must find each fault of the copy of the views that
 # tests/cases/broken_views.tcl breaks
-VIEWS_BROKEN := $(LAYOUT_DIR)/views_broken
+VIEWS_BROKEN := $(FINAL_DIR)/views_broken
 views-case: $(VIEW_FILES)
-	tclsh tests/cases/broken_views.tcl $(VIEWS_DIR) $(VIEWS_BROKEN) > $(LAYOUT_DIR)/views_broken.log 2>&1
+	tclsh tests/cases/broken_views.tcl $(VIEWS_DIR) $(VIEWS_BROKEN) > $(FINAL_DIR)/views_broken.log 2>&1
 	! VIEWS=$(VIEWS_BROKEN) $(VIEW_CHECK) > $(VIEWS_BROKEN)/check.log 2>&1
 	grep -q 'MISS: obstruction on LVTN, a layer of type implant' $(VIEWS_BROKEN)/check.log
 	grep -q 'MISS: obstruction on M3 reaches into the keep-out' $(VIEWS_BROKEN)/check.log
@@ -309,13 +321,13 @@ views-case: $(VIEW_FILES)
 	grep -q 'MISS: $(DESIGN)_ff: 1 abstract pins missing' $(VIEWS_BROKEN)/check.log
 	@echo "the read-back check found each fault of the broken views"
 
-$(LAYOUT_DIR)/final.odb:
+$(FINAL_DIR)/final.odb:
 	@echo "$@ is missing: run make final OUTLINE=$(OUTLINE) first"; exit 1
 
 $(VIEWS_DIR):
 	mkdir -p $@
 
-$(VIEWS_DIR)/$(DESIGN)_ss.spef: $(LAYOUT_DIR)/final.odb flow/views.tcl | $(VIEWS_DIR)
+$(VIEWS_DIR)/$(DESIGN)_ss.spef: $(FINAL_DIR)/final.odb flow/views.tcl | $(VIEWS_DIR)
 	VIEW=parasitics $(VIEW_RUN) > $(VIEWS_DIR)/parasitics.log 2>&1 || { tail -5 $(VIEWS_DIR)/parasitics.log; exit 1; }
 
 # The kit's extraction rules hold one set of wire values, so every corner's
@@ -335,9 +347,12 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/func_vi
 $(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) flow/views.tcl
 	VIEW=$* $(VIEW_RUN) > $(VIEWS_DIR)/$*.log 2>&1 || { tail -5 $(VIEWS_DIR)/$*.log; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN).lef: $(LAYOUT_DIR)/final.odb flow/views.tcl | $(VIEWS_DIR)
+$(VIEWS_DIR)/$(DESIGN).lef: $(FINAL_DIR)/final.odb flow/views.tcl | $(VIEWS_DIR)
 	VIEW=abstract $(VIEW_RUN) > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -5 $(VIEWS_DIR)/abstract.log; exit 1; }
 
-$(VIEWS_DIR)/final.v $(VIEWS_DIR)/final.gds: $(VIEWS_DIR)/final.%: $(LAYOUT_DIR)/final.odb | $(VIEWS_DIR)
-	test -s $(LAYOUT_DIR)/final.$* && test ! $(LAYOUT_DIR)/final.$* -ot $(LAYOUT_DIR)/final.odb
-	cp $(LAYOUT_DIR)/final.$* $@
+$(VIEWS_DIR)/final.v $(VIEWS_DIR)/final.gds: $(VIEWS_DIR)/final.%: $(FINAL_DIR)/final.odb | $(VIEWS_DIR)
+	test -s $(FINAL_DIR)/final.$* && test ! $(FINAL_DIR)/final.$* -ot $(FINAL_DIR)/final.odb
+	cp $(FINAL_DIR)/final.$* $@
+
+# Late change 1
+include eco/eco1.mk

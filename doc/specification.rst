@@ -570,3 +570,60 @@ has 25,214 cells and 4,262 um2 of standard cells at synthesis (5,313 um2
 scan-inserted), beside the 16,854 um2 of the 16 macros, and starts the fixed
 outlines at 49.92% (base) and 56.00% (strip). Both outlines pass sign-off on it
 (``runs/strip_closure.rst``).
+
+Late change 1: the L2 lookup switch
+-----------------------------------
+
+Release 1.0 (commit 494537b, both outlines signed off) is the frozen design.
+Its RTL is in the sign-off lock, and its scripts stay as they are, so ``make``
+still rebuilds both 1.0 layouts byte for byte. Release 1.1 adds bit 2 of
+``CONTROL``, ``l2_disable``, which the interface specification describes. With
+the bit set, an L1 miss still runs the L2 pipeline, but the grant cycle reads
+no L2 macro and L2b clears the captured valid bits, so L2d queues a ``miss``
+entry. The bit is taken with the block when the L2 pipeline starts and travels
+with it (``a_disable`` and ``b_disable`` in ``bpu_l2_lookup``), because a copy
+read live could change under a lookup in flight. The eight L2 macros are then
+read only by the read-modify-write of fills and training.
+
+The change is made as an ECO on each outline's routed 1.0 database:
+
+1. ``eco/rtl.patch`` and ``eco/bench.patch`` are applied to a copy of
+   ``rtl/``, ``tb/`` and ``model/`` in ``build/eco1/src``, which
+   ``eco/design.json`` names. The copy is synthesized with the frozen
+   synthesis script and settings.
+2. ``flow/eco_patch.py`` compares the routed 1.0 netlist with the new one. Both
+   are simulated with the same 8,192 random patterns on every register, macro
+   and clock-gate output and every input, which keep their names through the
+   flow. A register, macro pin or output whose input differs, or whose new
+   cone reads a new register, is a changed end. Its new cone is copied back to
+   the first nets that the routed netlist already carries, and the cells that
+   then drive nothing are removed. The patched netlist is simulated again
+   against the new one at every end before the edits are written. The
+   sign-off's equivalence checks then prove the layout's netlist.
+3. ``flow/eco1.tcl`` makes the edits on the routed database with every start
+   cell locked. New cells go to the middle of their placed neighbours and are
+   legalized into free sites. New flops are scan flops, hang on the nearest
+   leaf of their own clock's tree and are stitched into the nearest chain of
+   their domain (ring flops into chain 19), between a chain flop and its
+   successor, so the chains keep their ends. The touched nets lose their wires
+   and are routed again incrementally. The whole design is then extracted and
+   timed at every corner in both modes, and setup and hold are repaired once,
+   as in the 1.0 flow's last round, before fill.
+4. The same script writes the list for the sign-off's frozen check: removed
+   start cells, resized ones and the new flops, each with its reason, and the
+   added logic in comments.
+
+The ECO's sign-off configuration is ``signoff/trumpeter_bpu-eco1.toml`` (run
+names ``trumpeter_bpu-eco1-base`` and ``trumpeter_bpu-eco1-strip``). It takes
+the same outline limits and feed points as 1.0. Its frozen check starts from
+the routed 1.0 layout of its outline and keeps ports, pins, pin order,
+outline, placement and the clock tree. Every 1.0 target still holds, and the
+ECO has targets of its own:
+
+==============================================  ===================
+ECO target                                      bound
+==============================================  ===================
+start cells moved, other than those listed      0
+cells added, removed and resized together       200 at most
+nets rerouted                                   reported
+==============================================  ===================
