@@ -144,12 +144,13 @@ for {set pass 0} {$pass < 3} {incr pass} {
 
 # Scan chains
 # The chains are traced from the scan inputs through the flops' SI pins and
-# any buffers on the way. A new flop goes in after the nearest chain flop of
+# any buffers and inverters on the way. A new flop goes in after the nearest chain flop of
 # its own clock, ahead of that flop's successor, so the chain keeps its ends.
 source flow/scan.tcl
 
 # The next flop of a chain: the SI pin that a flop's output reaches through
-# buffers alone. Every output feeds one SI at most, so the search is exact.
+# buffers and inverters alone (repair puts inverter pairs on some chains).
+# Every output feeds one SI at most, so the search is exact.
 proc successor {net} {
   set nets [list $net]
   set seen [dict create]
@@ -165,7 +166,7 @@ proc successor {net} {
     }
     foreach iterm [$net getITerms] {
       set master [[[$iterm getInst] getMaster] getName]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} $master]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
         set output [[$iterm getInst] findITerm Y]
         if {[$output getNet] ne "NULL"} {
           lappend nets [$output getNet]
