@@ -52,6 +52,11 @@ switch $part {
     read_db $::env(START)
     read_spef $views/${top}_$part.spef
     read_sdc $::env(SDC)
+    # Keep the reset flops' clear-to-output arcs out of the model, as the
+    # block's own timing does. Through them the asynchronous assertion of a
+    # reset would reach synchronizer inputs as data, and ring_rst_n would get
+    # setup and hold arcs against clk.
+    set ::sta_preset_clear_arcs_enabled 0
     write_timing_model -corner $part -library_name ${top}_$part $views/${top}_$part.lib
     stamp $views/${top}_$part.lib "/*" "*/"
     report_worst_slack -max -digits 1
