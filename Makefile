@@ -170,7 +170,7 @@ signoff-quick: final
 	  --out $(BUILD)/signoff/quick$(if $(filter-out base,$(OUTLINE)),-$(OUTLINE))
 
 # What CI runs on every landing, the ECO's function checks and early run too
-test: bench reset-check ci eco-bench eco-early
+test: bench reset-check ci eco-bench eco-four-state eco-early
 
 # The testbench and its mutants, by the sign-off command's function checks
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants

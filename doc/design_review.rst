@@ -7,7 +7,8 @@ through it step by step: one took ordinary operation, one limits, errors and
 mode changes, and one the budgets. Each finding was checked against the plan
 and the ASAP7 kit before it was accepted, and the plan was then fixed as the
 table shows. R14 to R16 came from a later reading of the plan and were handled
-in the same way.
+in the same way. R17 to R20 came from one reading of the plan's section on late
+change 1 (the L2 lookup switch), before that change was made.
 
 The last column names the check that must cover each fix. A "bench run" is a
 run of the self-checking testbench, and its name here gives the run's subject.
@@ -168,3 +169,45 @@ run of the self-checking testbench, and its name here gives the run's subject.
        takes lookup cycles until it has room.
      - bench run fills: beats offered in every cycle during a stream of L1
        hits, with no beat lost
+   * - R17, no miss entry with the L2 off
+     - Gating the L2 start leaves nothing to queue the ``miss`` entry, which
+       only the L2 pipeline's last stage writes. With the switch set, the
+       first lookup after the start redirect misses, no ``miss`` entry is
+       queued and the core hangs with ``MISS_COUNT`` at 0.
+     - high
+     - Every L1 miss still runs the L2 pipeline. With the switch set, only
+       the grant cycle's macro ``ce`` is dropped and the captured valid bits
+       are cleared, so the last stage sees an L2 miss in the same cycle as a
+       real one.
+     - bench run resets (release 1.1): the switch set, a miss right after the
+       start redirect, its fill and the resume
+   * - R18, a live copy splits a lookup
+     - A lookup granted with the L2 on while the core's copy changes drives
+       no ``ce``, and the last stage queues an X entry and refills L1 ways
+       with it. Withholding the grant instead leaves the request pending and
+       the fill and training ports not ready.
+     - high
+     - The bit is taken with the lookup at ``l2_start`` and carried to the
+       capture stage. The ``ce`` gate and the valid-bit clear use that copy.
+     - bench run random_start (release 1.1): a change of the core's copy
+       landed in each cycle from the missed lookup to the queue write, with
+       fetch ready and with fetch stopped; the same run in four states
+       (``make eco-four-state``)
+   * - R19, a bit that must be 1
+     - A new bit that turns the L2 on when 1 would turn it off on every write
+       made to the 1.0 map, whose bits 7:2 are zero (0x01, prefetch off).
+     - high
+     - The bit is ``l2_disable``, reset 0, so ``CONTROL`` still resets to
+       0x03 and 1.0 writes leave the L2 on.
+     - bench run ring (release 1.1): the 1.0 ``CONTROL`` writes unchanged
+       with the L2 on, a write of 0x04 turns it off and 0x00 back on
+   * - R20, removed cells fail the frozen check
+     - ``placement`` under ``[frozen]`` means no start cell moved or
+       removed. The plan excepted only added and resized cells, but the
+       replaced ``ce`` and read-back cones remove start cells.
+     - high
+     - The ECO script writes the removed and resized start cells and the
+       new flops into ``except``, each with its reason, and locks every
+       other start cell, so cells moved stays 0.
+     - sign-off item frozen of ``trumpeter_bpu-eco1-base`` and
+       ``trumpeter_bpu-eco1-strip``

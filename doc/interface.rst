@@ -241,8 +241,8 @@ back end returns in the redirect and in training.
        read from counter bank k
    * - [109:108]
      - ``source``
-     - 0 L1 hit, 1 L2 hit, 2 L2 miss, 3 no lookup (predictor disabled, or L1
-       and L2 hold nothing for the line and no fill is awaited)
+     - 0 L1 hit, 1 L2 hit, 2 L2 miss, 3 no lookup (predictor disabled, or a
+       ``refill`` block that neither level predicts)
    * - [110]
      - ``first``
      - first block after a redirect
@@ -465,8 +465,32 @@ way k if that hits, else from L2 way k+4; ways without an L2 hit are left as
 they are. When the L2 misses too, a ``miss`` entry is queued and runahead
 stops until the fill.
 
+A block that misses in L1 again in the lookup after its own fill (the
+``refill`` lookup) is never queued as a second ``miss`` entry. It is queued
+with ``refill`` set, from the L2 when that hits, else with ``source`` 3, and
+prediction goes on from the next block.
+
 A block without branches is stored as an entry of type 0 in L1 way 0 and L2
 way 0, so that it hits next time.
+
+The L2 lookup can be switched off with ``CONTROL.l2_disable``. While the
+core's copy of the bit is 1, an L1 miss still runs the L2 lookup through its
+stages, but no L2 macro is read for it and the L2 is taken to miss. The
+macros then see only the reads and writes of fills and training records,
+which read the L2 row that they write. The ``miss``
+entry is therefore queued in the same cycle as for a real L2 miss, with the
+counter values of the missed lookup, no L1 way is refilled, and runahead
+stops until the fill. ``MISS_COUNT`` counts these entries like any other.
+A ``refill`` lookup that misses in L1 gives a ``source`` 3 entry, as above.
+
+Each lookup takes the bit once, from the core's copy in the cycle in which
+its L1 lookup misses, and keeps it to its queue write. A change of the
+core's copy therefore never splits a lookup: one that started with the bit at
+0 ends as an L2 hit or miss by the L2's contents, one that started with 1
+ends with a ``miss`` entry, and every later L1 miss takes the new value.
+Fills and training records write both levels whatever the bit, so entries
+written while it is 1 are found in the L2 once it is 0 again. The
+initialization sweep clears both levels whatever the bit.
 
 Prefetch
 --------
@@ -535,7 +559,8 @@ status counter are separate reads and need not come from one snapshot.
      - ``CONTROL``
      - 0x03
      - bit 0 ``predict`` (0 queues blocks sequentially without lookups),
-       bit 1 ``prefetch``; other bits read 0
+       bit 1 ``prefetch``, bit 2 ``l2_disable`` (1 skips the L2 BTB lookup,
+       see `L2 BTB`_); other bits read 0
    * - 0x01
      - ``RUNAHEAD``
      - 0x08
@@ -585,8 +610,10 @@ Resets
      - Clears every core-domain flop but the acknowledge side of the
        configuration handshake (which the ring reset initializes), the queue, the return stack, the update
        queue, the fill buffer, the filter, credits and status counters. The
-       ring's registers keep their values and the core reloads its copy when
-       the reset ends. Minimum low time: 8 ``clk`` cycles. The reset ends at
+       ring's registers keep their values. The core's copy restarts from the
+       reset values (``l2_disable`` 0) and takes the ring's values within
+       the write bound of `Configuration ring`_, counted from edge R, so they
+       are in force before initialization ends. Minimum low time: 8 ``clk`` cycles. The reset ends at
        the third rising edge of ``clk`` after ``rst_n`` rises (edge R): from
        R on, redirects are taken. The initialization sweep then writes all 256
        rows of the 16 SRAMs (256 cycles); ``fetch_fill_ready`` and
@@ -660,3 +687,42 @@ Where requests meet
    * - ring write during a core reset
      - the ring register changes; the core takes its value when the reset
        ends
+   * - L1 miss with ``CONTROL.l2_disable`` 1 in the core
+     - no L2 macro is read; the ``miss`` entry is queued when an L2 miss's
+       would be, no L1 way is refilled, and the predictor waits for the fill
+   * - change of the core's copy of ``l2_disable`` in the cycle of an L1
+       miss, in any stage of the L2 lookup or in the cycle of its queue write
+     - the lookup ends with the value it took at its L1 miss (the value held
+       in that cycle); the next L1 miss takes the new one
+   * - that change while the predictor waits for a fill
+     - the wait and the fill are unchanged; the ``refill`` lookup and those
+       after it take the new value when they miss in L1
+   * - that change in the cycle of a redirect
+     - each lookup of the new epoch takes the value held in the cycle of its
+       own L1 miss
+   * - that change while a fill beat or a training record is written, during
+       the read of its L2 row or its write
+     - the write completes as usual in both levels and keeps the other set
+       of the L2 row
+   * - that change during the initialization sweep
+     - the sweep clears both levels as usual; the first lookups take the
+       value held when they miss
+   * - ``refill`` lookup that misses in L1 with ``l2_disable`` 1
+     - queued with ``refill`` set and ``source`` 3, as in release 1.0 when
+       the L2 misses; never a second ``miss`` entry
+   * - core reset around a change of ``l2_disable``
+     - the core's copy is 0 from the reset and takes the ring's value within
+       the write bound after edge R, before initialization ends
+   * - ring reset around a change of ``l2_disable``
+     - the register returns to 0 and the core takes that within the write
+       bound of the edge that takes the reset; a write after the reset takes
+       effect as any other
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``CONTROL`` bit 2, ``l2_disable``, which switches the L2 BTB
+lookup off (see `L2 BTB`_). Its reset value is 0, so ``CONTROL`` still resets
+to 0x03 and a write made to the release 1.0 map, with bits 7:2 zero, leaves
+the L2 lookup on. Everything else at the ports and in the registers is as in
+release 1.0.

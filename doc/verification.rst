@@ -501,3 +501,251 @@ reads failed. A record taken from data offered at an earlier edge while ready
 was low moved counters the wrong way, and the ``training`` run without
 decoys passed that copy. A fill restart that ignores the epoch let the older fill restart
 the newer epoch in 15 steps of ``stale_fill_order``.
+
+Release 1.1: the L2 lookup switch
+---------------------------------
+
+Release 1.1 adds ``CONTROL.l2_disable`` (bit 2), and is verified with the same
+bench, patched for the new bit. The release 1.0 bench is kept as it was and
+still runs on release 1.0.
+
+The patch makes three changes to what the bench expects. The ring model keeps
+bit 2 of ``CONTROL``. The reference model's lookup treats an L1 miss as an L2
+miss while the bit is 1, and blocks dropped at a redirect refill no L1 way
+when the bit was 1 for their whole epoch. The bench follows the settings that
+the core may hold, as it does for ``CONTROL.predict``, and judges an entry by
+every setting since its epoch began. Where both settings may hold, the entry
+is compared with the model's lookup under the setting that its own source
+names, so a lookup must end exactly as an L2 hit or exactly as a miss entry.
+An L2 hit in an epoch with the bit at 1 throughout is a failure, whatever the
+model knows of the tables. The bench's existing ``CONTROL`` writes (0x00 to
+0x03) run unchanged, so every L2 hit that release 1.0 checks is now also a
+check that those writes leave the L2 lookup on.
+
+Most new cases use a loop of 15 lines without branches, each with a partner
+256 lines on that shares its L1 set and way 0 but not its L2 set. We fill the
+loop, let training records of the partners take the lines' L1 entries, and
+look the loop up again. With the bit at 0 every line must come from the L2,
+and with the bit at 1 every line must be a miss entry followed by its fill
+and refill. We call this the loop test below.
+
+The sweeps need to know where the core's copy changes. The handshake runs in
+rounds of three ``ring_clk`` cycles, so the bench sends each sweep's
+``CONTROL`` write at one ``ring_clk`` phase modulo 3. The core's copy then
+changes at a fixed delay after the data byte, and moving the event one cycle
+a step moves it one cycle against the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 48 16
+
+   * - run
+     - sub-test
+     - what it does
+     - review row
+   * - ``resets``
+     - ``r17_switch_start``
+     - ``CONTROL`` 0x07, then a core reset. The start redirect's block must be
+       a miss entry, followed by its refill, and 800 cycles later at least
+       40 entries, 5 miss entries and 5 refills must have been taken. The
+       loop test then shows every line as a miss entry.
+     - R17
+   * - ``resets``
+     - ``switch_resets``
+     - core resets 5.5 cycles before, 14.5 and 39.5 cycles after the data
+       byte of ``CONTROL`` writes of 0x03, 0x07 and 0x03; a ring reset after
+       0x07 has reached the core; a ring reset 2.5 ``ring_clk`` cycles after
+       the data byte of 0x07; 0x07 written in the first cycle after a ring
+       reset. The loop test after each shows the ring's final value.
+     -
+   * - ``random_start``
+     - ``r18_switch``, ``r18_switch_with_stall``
+     - the first 6 lines of the loop lose their L1 entries, and a redirect
+       into the loop comes from 16 cycles before to 46 cycles after the data
+       byte of a write that turns the bit over, 63 steps, twice so that each
+       step is run both ways, with fetch ready and with fetch stopped for 40
+       cycles after the redirect. Each of the 6 lookups must be an L2 hit or
+       a miss entry, they must change over at most once and in the direction
+       of the write, and the loop must reach its seventh line. Of the 126
+       steps, 50 (fetch ready) and 48 (fetch stopped) split the six lookups,
+       and at least 8 must.
+     - R18
+   * - ``reset_sweep``
+     - ``init_switch_sweep``
+     - a jump is trained into a line, so that both levels hold it, and a core
+       reset follows. Ten ``CONTROL`` writes, one in each handshake round,
+       turn the bit over ten times, and the reset ends from 47 cycles after
+       to 30 cycles before the first data byte (78 resets). After
+       initialization and with the bit at 0, the line must miss in both
+       levels.
+     -
+   * - ``fills``
+     - ``switch_fills``
+     - the loop test with the bit at 1, so that the fills are made with it
+       set, then with the bit cleared, without new fills: every line must
+       come from the L2.
+     -
+   * - ``ring``
+     - ``r19_control_bit2``
+     - ``CONTROL`` 0x04 and 0x00 read back; 0x05 turns the L2 lookup off and
+       0x01 turns it on again, both shown by the loop test.
+     - R19
+   * - ``training``
+     - ``switch_training``
+     - one training record a step, each to a line of its own (pairs share an
+       L2 row), offered from 16 cycles before to 46 after the data byte of a
+       write that turns the bit over (63 steps). With the bit at 0 and the
+       lines' L1 entries taken by partners, every line must then be an L2 hit
+       that ends in its trained jump.
+     -
+
+The random start run holds the R18 sweep because, there, an L2 macro read
+without its enable returns random data. The random data never matches a tag,
+so in two-state simulation a lookup that is split by a change still looks like
+a miss. The four-state simulator shows it: a capture of such a read with its
+valid bit kept puts unknown bits into the queue entry, which the bench fails
+as ``fetch_q_data`` unknown while valid.
+
+Where the changes landed
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We measured this once on a scratch build of the bench with an internal probe
+of the core's copy and the pipeline state. The probe is not part of the bench,
+since the sign-off's bench rules forbid reaching inside the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - cycle in which the core's copy changed
+     - fetch ready
+     - fetch stopped
+   * - L1 miss (the L2 lookup's start)
+     - 7
+     - 7
+   * - L2a, waiting for the macros
+     - 8
+     - 5
+   * - L2a, macro grant
+     - 8
+     - 5
+   * - L2b, capture
+     - 7
+     - 5
+   * - L2c, compare
+     - 5
+     - 5
+   * - L2d, resume and refill
+     - 4
+     - 4
+   * - queue write
+     - 47
+     - 5
+   * - waiting for a fill
+     - 14
+     - 21
+   * - redirect applied
+     - 2
+     - 2
+
+In ``switch_training``, one change landed in the cycle of the L2 row's read
+and one in the cycle of its write, the two cycles of a training record's L2
+write. In ``init_switch_sweep``, 699 of the 758 changes landed during an
+initialization sweep and 25 during a reset, and every one of the 256 rows of
+the sweep saw at least one change.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each new check was run on a broken copy of the 1.1 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - copy of the RTL
+     - result
+   * - the L2 lookup not started while the bit is 1 (R17)
+     - ``resets`` fails: no entry after the start redirect; ``fills``,
+       ``ring`` and ``random_start`` fail too
+   * - macro read enable from the core's live copy (R18)
+     - every two-state run passes; four-state ``random_start`` fails:
+       ``fetch_q_data`` unknown while valid
+   * - captured valid bits cleared by the live copy (R18)
+     - the same
+   * - the register written with bit 2 inverted (R19)
+     - ``ring``, ``handshake_resets``, ``fills``, ``resets``, ``training``
+       and ``random_start`` fail, on the read-back and on L2 hits with the
+       bit set
+   * - the initialization sweep skips the L2 while the bit is 1
+     - ``reset_sweep`` and ``resets`` fail: the line is found in the L2
+       after the reset
+   * - fill and training writes to the L2 dropped after a lookup with the
+       bit at 1
+     - ``fills`` and ``ring`` fail: the loop's lines miss after the bit is
+       cleared
+   * - the read of an L2 row for a fill or training write dropped after a
+       lookup with the bit at 1
+     - ``fills``, ``ring`` and ``random_start`` fail: the other set of each
+       row is lost
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - sign-off run
+     - result
+   * - ``signoff run signoff/trumpeter_bpu-eco1.toml --only design,bench
+       --out build/signoff/eco_tb``
+     - design 14 of 14 and bench 16 of 16 items pass, all 12 runs end with
+       ``BENCH PASS`` in 6.7 s of simulation; figures ``hit_block_interval``
+       1, ``taken_block_interval`` 2, ``probe_interval`` 1,
+       ``l2_resume_cycles`` 4, ``trained_block_rate_pct`` 97,
+       ``training_records_per_100_blocks`` 72, ``cycles`` 40,053
+   * - ``signoff run signoff/trumpeter_bpu-eco1.toml --only coverage,mutants
+       --out build/signoff/eco_tb_cm``
+     - lines 734 of 734 and branches 316 of 316 (100%); mutants 28 of 30 over
+       all modules (93%, bar 26) and 18 of 20 in control logic (90%, bar
+       14), mutant 17 set aside by the sign-off's rule, survivors 7, 16, 101
+       and 103
+   * - ``signoff run signoff/trumpeter_bpu.toml --only bench
+       --out build/signoff/eco_tb_base10`` (release 1.0)
+     - all 12 runs pass in 5.2 s of simulation, with the same seven figures
+
+The figures of the ``workload`` run are those of release 1.0, because the bit
+stays at its reset value there and the run's random choices are unchanged.
+The four-state simulator, run by hand on the bench's file list with the 1.1
+RTL and the patched bench, passes all 12 runs as well; it is not part of the
+sign-off runs. The four mutants that survive are those of release 1.0, with the
+tests described in `Mutants`_, and the draw put none in the new logic. The
+broken copies above stand in for mutants there.
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+* The bench cannot see the L2 macros' enables, so "no L2 read other than a
+  fill's or a training record's" is checked only through its effects. A read
+  that the design makes and then masks is invisible at the ports.
+* A lookup split by a change shows only in four-state simulation, which is
+  not part of the sign-off runs. ``make eco-four-state``, part of ``make
+  test``, therefore runs ``random_start`` of the patched bench in four states
+  and must see it fail on the RTL that
+  ``tests/cases/eco1_live_disable.patch`` breaks (the macro enable taken from
+  the core's live copy).
+* A ``refill`` lookup that misses in L1 with the bit at 1 was not reached. We
+  sent a partner's fill from 0 to 7 cycles after the last beat of the awaited
+  fill, and a partner's training record around it, and the refill lookup hit
+  the L1 every time, because fill writes come first and the refill lookup
+  follows at once.
+
+Two bench faults were found and fixed on the way. The fork that releases the
+two resets at the start of every run no longer built once the initial block
+grew, so the releases are now sequenced. In ``handshake_resets`` a reset time
+counted from a ``ring_clk`` edge could fall exactly on a rising edge of
+``clk``. The four-state simulator then ordered the reset after the edge and
+failed the run (port open during core reset). Such a time is now moved a
+fifth of a period later. The release 1.0 bench has the same race, which its
+seeds happen not to hit.

@@ -107,3 +107,27 @@ eco-bench: $(ECO_SRC)/applied.sha
 
 eco-early: $(ECO_LAYOUT)/eco1.odb
 	signoff run signoff/$(DESIGN)-$(ECO).toml -D outline=$(OUTLINE) --early $(ECO_LAYOUT)/eco1.def
+
+# Four-state run of the patched bench's random_start run. In two states a
+# read result that follows a cycle without ce is random data that never
+# matches a tag, so a lookup split by a live copy of l2_disable passes; here it
+# gives unknown queue data. The run must also fail on the RTL that
+# tests/cases/eco1_live_disable.patch breaks.
+ECO_FOUR_STATE := $(ECO_BUILD)/four_state
+ECO_BENCH_LIST = $(ECO_RTL_FILES) $(wildcard $(ECO_SRC)/tb/models/*.sv) \
+  $(addprefix $(ECO_SRC)/,model/bpu_model.sv tb/bpu_program.sv tb/trumpeter_bpu_tb.sv)
+ECO_FOUR_STATE_RUN = $(SIMULATE) --threads 1 -f $(1) --top trumpeter_bpu_tb +test=random_start +period_ns=1.111
+
+.PHONY: eco-four-state
+eco-four-state: $(ECO_SRC)/applied.sha
+	rm -rf $(ECO_FOUR_STATE) && mkdir -p $(ECO_FOUR_STATE)/fault
+	printf '%s\n' $(ECO_BENCH_LIST) > $(ECO_FOUR_STATE)/good.f
+	$(call ECO_FOUR_STATE_RUN,$(ECO_FOUR_STATE)/good.f) > $(ECO_FOUR_STATE)/good.log 2>&1 \
+	  || { grep 'BENCH FAIL' $(ECO_FOUR_STATE)/good.log | head -3; exit 1; }
+	grep -q '^BENCH PASS' $(ECO_FOUR_STATE)/good.log
+	cp -r $(ECO_SRC)/rtl $(ECO_FOUR_STATE)/fault/
+	patch -s -d $(ECO_FOUR_STATE)/fault -p1 < tests/cases/eco1_live_disable.patch
+	sed 's#^$(ECO_SRC)/rtl/#$(ECO_FOUR_STATE)/fault/rtl/#' $(ECO_FOUR_STATE)/good.f > $(ECO_FOUR_STATE)/fault.f
+	! $(call ECO_FOUR_STATE_RUN,$(ECO_FOUR_STATE)/fault.f) > $(ECO_FOUR_STATE)/fault.log 2>&1
+	grep -q 'BENCH FAIL random_start .*unknown' $(ECO_FOUR_STATE)/fault.log
+	@echo "four-state random_start passes on the patched RTL, and fails on the live copy of l2_disable"

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 494537b, tagged ``v1.0``. We cloned it into an empty
+Release 1.0 is commit 494537b. We cloned it into an empty
 folder, with an empty ``build/`` and an empty HOME, and ran::
 
     make signoff
