@@ -237,6 +237,50 @@ close $chain_file
 
 # Legal places for the new cells, then wires of every touched net again
 detailed_placement
+
+# Clock leaves
+# The patch hangs a new flop on a leaf near its neighbours' middle. Once the
+# flop has its legal place, it moves to the leaf of the same clock net (never
+# one behind a clock gate) whose buffer is nearest, one new flop a leaf, so
+# that no leaf gets a long branch or several new loads.
+set leaves {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend leaves [list $net [$iterm getInst]]
+    }
+  }
+}
+set taken [dict create]
+foreach flop $new_flops {
+  set clock [$flop findITerm CLK]
+  regexp {^clknet_leaf_[0-9]+_(.*)$} [[$clock getNet] getName] -> root
+  lassign [$flop getLocation] x y
+  set best ""
+  set best_distance ""
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    if {[dict exists $taken [$net getName]]} continue
+    if {![regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> leaf_root] || $leaf_root ne $root} continue
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco1: no free clock leaf of $root for [$flop getName]"
+  }
+  dict set taken [$best getName] 1
+  touch [$clock getNet]
+  $clock disconnect
+  $clock connect $best
+  touch $best
+  puts "eco1: [$flop getName] on [$best getName], [expr {$best_distance / 1000.0}] um from its buffer"
+}
+
 unlock $locked
 foreach cell $new_cells {
   foreach iterm [$cell getITerms] {

@@ -2,7 +2,7 @@
 # resizes on this outline, each with its reason. Fill is placed again
 # around the new cells and is not listed.
 #
-# 55 added, 24 removed, 0 resized
+# 56 added, 24 removed, 0 resized
 #
 # Added cells that no kept item counts:
 #   eco1_cell_1: INVx1_ASAP7_75t_L, cone of u_config_sync.cfg\[11\]$_SDFFE_PP0P_
@@ -51,10 +51,11 @@
 #   eco1_cell_8: INVx1_ASAP7_75t_L, cone of u_l2_lookup.a_disable$_DFFE_PP_
 #   eco1_cell_9: AO32x1_ASAP7_75t_L, cone of u_l2_lookup.a_disable$_DFFE_PP_
 #   hold16633: HB3xp67_ASAP7_75t_L, added by timing repair
-#   hold16634: HB2xp67_ASAP7_75t_L, added by timing repair
-#   hold16635: HB2xp67_ASAP7_75t_L, added by timing repair
+#   hold16634: HB3xp67_ASAP7_75t_L, added by timing repair
+#   hold16635: HB1xp67_ASAP7_75t_L, added by timing repair
 #   hold16636: HB1xp67_ASAP7_75t_L, added by timing repair
 #   hold16637: HB1xp67_ASAP7_75t_L, added by timing repair
+#   hold16638: HB1xp67_ASAP7_75t_L, added by timing repair
 
 [frozen]
 except = [

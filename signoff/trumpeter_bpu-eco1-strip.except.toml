@@ -2,7 +2,7 @@
 # resizes on this outline, each with its reason. Fill is placed again
 # around the new cells and is not listed.
 #
-# 52 added, 24 removed, 0 resized
+# 50 added, 24 removed, 0 resized
 #
 # Added cells that no kept item counts:
 #   eco1_cell_1: INVx1_ASAP7_75t_L, cone of u_config_sync.cfg\[11\]$_SDFFE_PP0P_
@@ -50,8 +50,6 @@
 #   eco1_cell_7: AO32x1_ASAP7_75t_L, cone of u_config_sync.config_hold\[11\]$_DFFE_PP_
 #   eco1_cell_8: INVx1_ASAP7_75t_L, cone of u_l2_lookup.a_disable$_DFFE_PP_
 #   eco1_cell_9: AO32x1_ASAP7_75t_L, cone of u_l2_lookup.a_disable$_DFFE_PP_
-#   hold16315: HB4xp67_ASAP7_75t_L, added by timing repair
-#   hold16316: HB3xp67_ASAP7_75t_L, added by timing repair
 
 [frozen]
 except = [

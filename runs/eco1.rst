@@ -1,0 +1,89 @@
+Late change 1 as an ECO
+=======================
+
+Late change 1 adds ``CONTROL.l2_disable``. We made it as an ECO on the routed
+1.0 layout of each outline (*Trumpeter-BPU specification*, section Late
+change 1). This record keeps the runs that decided how.
+
+The patch
+---------
+
+Synthesis of the patched RTL with the frozen script gave 25,648 cells against
+the 1.0 netlist's 25,214, five more flops, and different cells almost
+everywhere, since the optimizer restructures the whole design. A comparison
+of the two netlists by structure would have called most of the block
+changed. ``flow/eco_patch.py`` compares them by function instead: both are
+simulated on the same random words at every register, macro and clock-gate
+output and every input, which keep their names through the flow.
+
+The first version used 2,048 patterns and found 26 changed ends: the five new
+registers (with their clock pins), the eight captured valid bits of the L2 and
+the eight L2 macros' ``ce_in``. It missed ``u_ring_node.ring_out[2]``, the
+read-back of the new bit. That input differs only when a read frame of
+``CONTROL`` meets the new register at 1, about one pattern in 2,000, and no
+pattern hit it. The routed netlist would have read the bit as 0 and the
+sign-off's equivalence check would have failed. An end whose new cone reads a
+new register now counts as changed whatever the patterns show, and a net that
+a new register reaches is never matched to an existing one. With that rule
+and 8,192 patterns the patch has 27 changed ends, 50 cells added and 24
+removed, on both outlines.
+
+The first routing
+-----------------
+
+The edits, placement and incremental routing took 15 s a run. Before the
+repair round, hold missed at FF on the new flops' scan inputs, which hang on a
+neighbouring chain flop's output over a short wire::
+
+    base   Startpoint: u_l2_lookup.g_capture[4].stored[53]$_DFF_P_
+           Endpoint:   u_l2_lookup.b_disable$_DFF_P_          -9.6 ps
+    strip  Startpoint: u_l2_lookup.a_context[17]$_DFFE_PP_
+           Endpoint:   u_config_sync.cfg[11]$_SDFFE_PP0P_    -17.3 ps
+
+The repair round put 5 hold buffers into the base and 2 into the strip, after
+which no end missed. The chain table first came out wrong. In the base the
+search for the next chain flop followed a functional inverter (chain 0 read 8
+flops), and in the strip it stopped at the inverter pairs that repair had put
+on the chains (chain 0 read 0 flops), while the scan shift simulation saw full
+chains. The search now follows buffers and inverters from a flop's output to
+the one scan input that it feeds.
+
+The trial sign-off
+------------------
+
+A full sign-off of the base ECO, before the bench patch existed, ran 17.5
+minutes::
+
+    PASS  equiv        6 of 6 items passed, 230 s
+    PASS  rtl          6 of 6 items passed, 260 s
+    FAIL  frozen       6 of 7 items passed, 270 s
+            fail listed: 50 frozen.except names that match no change: eco1_cell_1, ...
+            note: placement: frozen.except allows 24 changes
+            note: clock_tree: frozen.except allows 5 changes
+    FAIL  bench        15 of 16 items passed, 112 s
+            fail run/test=ring: BENCH FAIL ring cycle 939: ring read returned 07, the register holds 03
+
+Equivalence, timing (+110.6 ps setup at SS, +9.7 ps hold at FF), DRC, LVS,
+the grid and its drop passed. The frozen check counts a removed start cell
+against placement and a new flop against the clock tree, but an added cell
+against neither, so it failed the 45 added logic cells and 5 hold buffers
+that we had listed. The except list now names the removed cells and the new
+flops only, and the added cells stand in its comments. The ring run of the
+1.0 bench writes random values to ``CONTROL`` and expected bit 2 to read 0,
+which the patched bench corrects.
+
+The strip's first sign-off
+--------------------------
+
+A full sign-off of the strip ECO failed one item::
+
+    FAIL  clocks       14 of 16 items passed, 443 s
+            fail slew/func/TT: 63.506 ps (at most 60), u_config_sync.cfg[11]$_SDFFE_PP0P_/CLK; 3 of 9716 pins over
+
+The patch had hung the three new core flops on one leaf, chosen near the
+middle of their neighbours, and the placement then put them away from that
+leaf's buffer. The ECO script now moves each new flop, once it has its legal
+place, to the leaf of the same clock net whose buffer is nearest, one new
+flop to a leaf and never a leaf behind a clock gate (a first try without that
+rule picked two gated leaves, which would have changed the function). The
+clocks item then passed on both outlines (``--only clocks,frozen``).
