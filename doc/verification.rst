@@ -599,6 +599,42 @@ a step moves it one cycle against the change.
        that ends in its trained jump.
      -
 
+Every run also watches the enables of the eight L2 macros. The patched copy
+of the macros' simulation model, which belongs to the bench and which the
+sign-off configuration names for ``fakeram_256x128``, counts each read that
+is not followed in the next cycle by a write to the same row, that is each
+read other than the first half of a read-modify-write. The count sits in a
+small package of the model file, so the bench reads it without reaching
+into the design, in RTL, mutant and gate-level runs alike. Once every copy
+of the bit that the core may hold is 1, and has been for more than 8 cycles
+(a lookup waits at most a cycle for its grant), the count must not move
+while the core runs. The 8 cycles after a core reset are left out too,
+because a reset drops the write of a read-modify-write in flight. The count
+must also move in every run while the bit is 0, so that the check is seen
+to work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - cycles checked with the bit at 1, miss entries taken in them, and
+       macro reads counted with the bit at 0
+   * - ``resets``
+     - 4,681 cycles, 119 miss entries, 7,936 reads
+   * - ``random_start``
+     - 44,404 cycles, 488 miss entries, 5,704 reads
+   * - ``fills``
+     - 1,154 cycles, 31 miss entries, 2,648 reads
+   * - ``ring``
+     - 1,176 cycles, 33 miss entries, 1,688 reads
+   * - ``training``
+     - 884 cycles, no miss entry (fetch is parked while training records
+       write the L2), 2,392 reads
+
+The other runs never hold the bit at 1 long enough and check only that the
+count moves. Each lookup reads all eight macros, so a lookup counts 8.
+
 The random start run holds the R18 sweep because, there, an L2 macro read
 without its enable returns random data. The random data never matches a tag,
 so in two-state simulation a lookup that is split by a change still looks like
@@ -688,6 +724,10 @@ Each new check was run on a broken copy of the 1.1 RTL.
        lookup with the bit at 1
      - ``fills``, ``ring`` and ``random_start`` fail: the other set of each
        row is lost
+   * - the macro grant's read enable set whatever the bit (the L2
+       lookup's read kept with the bit at 1)
+     - ``resets``, ``random_start``, ``fills`` and ``ring`` fail: 8 L2 macro
+       reads outside a read-modify-write with ``CONTROL.l2_disable`` set
 
 Results
 ~~~~~~~
@@ -699,36 +739,46 @@ Results
    * - sign-off run
      - result
    * - ``signoff run signoff/trumpeter_bpu-eco1.toml --only design,bench
-       --out build/signoff/eco_tb``
+       --out build/signoff/eco_macro``
      - design 14 of 14 and bench 16 of 16 items pass, all 12 runs end with
-       ``BENCH PASS`` in 6.7 s of simulation; figures ``hit_block_interval``
-       1, ``taken_block_interval`` 2, ``probe_interval`` 1,
+       ``BENCH PASS``; figures ``hit_block_interval`` 1,
+       ``taken_block_interval`` 2, ``probe_interval`` 1,
        ``l2_resume_cycles`` 4, ``trained_block_rate_pct`` 97,
        ``training_records_per_100_blocks`` 72, ``cycles`` 40,053
    * - ``signoff run signoff/trumpeter_bpu-eco1.toml --only coverage,mutants
-       --out build/signoff/eco_tb_cm``
+       --out build/signoff/eco_macro_cm``
      - lines 734 of 734 and branches 316 of 316 (100%); mutants 28 of 30 over
        all modules (93%, bar 26) and 18 of 20 in control logic (90%, bar
-       14), mutant 17 set aside by the sign-off's rule, survivors 7, 16, 101
-       and 103
+       14), survivors 7, 16, 101 and 103. Mutant 17, an L2 macro enable
+       stuck at 1, is now caught by the macro read check in ``training``
+       instead of being set aside.
    * - ``signoff run signoff/trumpeter_bpu.toml --only bench
        --out build/signoff/eco_tb_base10`` (release 1.0)
      - all 12 runs pass in 5.2 s of simulation, with the same seven figures
 
 The figures of the ``workload`` run are those of release 1.0, because the bit
 stays at its reset value there and the run's random choices are unchanged.
+The runs above take the ``fakeram_256x128`` model from the patched copy of
+the bench.
 The four-state simulator, run by hand on the bench's file list with the 1.1
-RTL and the patched bench, passes all 12 runs as well; it is not part of the
-sign-off runs. The four mutants that survive are those of release 1.0, with the
-tests described in `Mutants`_, and the draw put none in the new logic. The
-broken copies above stand in for mutants there.
+RTL and the patched bench, passed all 12 runs as well before the macro read
+check was added; it is not part of the sign-off runs. With the check, we ran
+only ``make eco-four-state`` in four states, whose ``random_start`` run passes
+and shows 44,458 cycles checked with the bit at 1. The four mutants that
+survive are those of release 1.0, with the tests described in `Mutants`_, and
+the draw put none in the new logic. The broken copies above stand in for
+mutants there.
 
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
 
-* The bench cannot see the L2 macros' enables, so "no L2 read other than a
-  fill's or a training record's" is checked only through its effects. A read
-  that the design makes and then masks is invisible at the ports.
+* The L2 macros' enables are checked through the macros' simulation model,
+  so the check holds only where that model is used. A lookup read followed
+  at once by a write to the same row would pass as a read-modify-write. The
+  arbiter writes an L2 row only in the cycle after a fill's or training
+  record's read, which never shares a cycle with a lookup's grant, so this
+  hides no lookup read. The 8 cycles after each change of the bit and after
+  each core reset are checked only through the entries.
 * A lookup split by a change shows only in four-state simulation, which is
   not part of the sign-off runs. ``make eco-four-state``, part of ``make
   test``, therefore runs ``random_start`` of the patched bench in four states

@@ -72,6 +72,35 @@
    // A line that jumps to itself
    function automatic void add_park(bpu_program image, logic [LINE_W-1:0] line);
      image.add(address(line, 9), BR_JUMP, address(line, 0));
+--- a/tb/models/fakeram_256x128.sv
++++ b/tb/models/fakeram_256x128.sv
+@@ -1,3 +1,8 @@
++// Lookup reads seen at the L2 macros' pins, for the bench
++package fakeram_256x128_monitor;
++  int lookup_reads;
++endpackage
++
+ // Simulation model of the 256x128 macro: plain write, read before write.
+ // The kit's own model ORs a write into the row, which breaks every rewrite.
+ module fakeram_256x128 (
+@@ -22,4 +27,17 @@
+     end
+   end
+ 
++  // A read that the next cycle does not write back at its address is a
++  // lookup read, not the first half of a read-modify-write
++  logic       read_last = 1'b0;
++  logic [7:0] read_address;
++
++  always @(posedge clk) begin
++    if (read_last && !(ce_in === 1'b1 && we_in === 1'b1 && addr_in === read_address)) begin
++      fakeram_256x128_monitor::lookup_reads++;
++    end
++    read_last <= ce_in === 1'b1 && we_in === 1'b0;
++    read_address <= addr_in;
++  end
++
+ endmodule
 --- a/tb/trumpeter_bpu_tb.sv
 +++ b/tb/trumpeter_bpu_tb.sv
 @@ -26,6 +26,11 @@
@@ -86,16 +115,20 @@
  
    // Run options
    string test_name;
-@@ -172,6 +177,8 @@
+@@ -172,6 +177,12 @@
    int config_bound;
    int predict_off_seen;
    int predict_on_seen;
 +  int l2_off_seen = -1000;
 +  int l2_on_seen = 0;
++  int lookup_reads_last;
++  int lookup_reads_on;
++  int lookup_checked_cycles;
++  int lookup_checked_misses;
  
    function automatic config_t default_config();
      config_t value;
-@@ -179,6 +186,7 @@
+@@ -179,6 +190,7 @@
      value.prefetch = 1'b1;
      value.runahead = 5'd8;
      value.l2_credits = 4'd4;
@@ -103,7 +136,7 @@
      return value;
    endfunction
  
-@@ -188,6 +196,7 @@
+@@ -188,6 +200,7 @@
      value.prefetch = registers.control[1];
      value.runahead = registers.runahead[4:0];
      value.l2_credits = registers.l2_credits[3:0];
@@ -111,7 +144,7 @@
      return value;
    endfunction
  
-@@ -240,6 +249,20 @@
+@@ -240,6 +253,20 @@
      return (on && off) ? 2 : on ? 1 : 0;
    endfunction
  
@@ -132,7 +165,51 @@
    function automatic int runahead_of(config_t value);
      return (value.runahead == 5'd0) ? 1 : int'(value.runahead);
    endfunction
-@@ -851,6 +874,12 @@
+@@ -842,6 +869,43 @@
+     -> core_tick;
+   end
+ 
++  // Lookup reads at the L2 macros, which the macro model counts: none may
++  // come once every copy of CONTROL.l2_disable that a lookup in flight can
++  // have taken is set. A lookup waits at most one cycle for its grant, and a
++  // core reset drops the write of a read-modify-write, so a few cycles after
++  // each change and each reset are left out.
++  localparam int LOOKUP_DRAIN = 8;
++
++  function automatic void lookup_read_check();
++    int reads;
++    reads = fakeram_256x128_monitor::lookup_reads - lookup_reads_last;
++    lookup_reads_last = fakeram_256x128_monitor::lookup_reads;
++    if (switch_state() == 0) begin
++      lookup_reads_on += reads;
++    end
++    if (switch_state() == 1 && cycle - l2_on_seen > LOOKUP_DRAIN && cycle - reset_end_cycle > LOOKUP_DRAIN) begin
++      lookup_checked_cycles++;
++      if (pend_q && pend_q_entry.miss) begin
++        lookup_checked_misses++;
++      end
++      if (reads != 0) begin
++        fail($sformatf("%0d L2 macro reads outside a read-modify-write with CONTROL.l2_disable set", reads));
++      end
++    end
++  endfunction
++
++  // The count must move with the switch clear, so that the check is seen to
++  // work in every run
++  task automatic lookup_read_summary();
++    if (lookup_reads_on == 0) begin
++      fail("the L2 macro model counted no lookup read with CONTROL.l2_disable clear");
++    end
++    if (lookup_checked_cycles > 0) begin
++      summary("l2_macro_reads", $sformatf("%0d cycles with the switch set and %0d miss entries gave no lookup read at the L2 macros, against %0d macro reads with it clear",
++                                          lookup_checked_cycles, lookup_checked_misses, lookup_reads_on));
++    end
++  endtask
++
+   function automatic void commit_core();
+     int predict;
+     predict = predict_state();
+@@ -851,6 +915,13 @@
      if (predict != 0) begin
        predict_on_seen = cycle;
      end
@@ -142,10 +219,11 @@
 +    if (switch_state() != 1) begin
 +      l2_on_seen = cycle;
 +    end
++    lookup_read_check();
      if (pend_probe) begin
        probe_transfer(pend_probe_line);
        probe_taken_last = 1'b1;
-@@ -994,13 +1023,32 @@
+@@ -994,13 +1065,32 @@
      end
    endfunction
  
@@ -178,7 +256,7 @@
      // An entry may wait in the queue long after it was written, so it is
      // judged by every setting of CONTROL.predict since its epoch began
      off_during = predict_off_seen >= redirect_cycle[count % 64] - 1;
-@@ -1018,7 +1066,7 @@
+@@ -1018,7 +1108,7 @@
      if (predict == 2 || entry.source == SRC_NONE) begin
        if (predict == 1 && entry.source == SRC_NONE && !entry.refill) begin
          expected = tables.lookup(entry.line, entry.start_slot, entry.history, entry.ras_ptr,
@@ -187,7 +265,7 @@
          if (expected.tables_known && expected.source != SRC_MISS) begin
            fail($sformatf("source 3 for line %h, which the model finds with source %0d", entry.line,
                           expected.source));
-@@ -1027,7 +1075,12 @@
+@@ -1027,7 +1117,12 @@
        return;
      end
      expected = tables.lookup(entry.line, entry.start_slot, entry.history, entry.ras_ptr,
@@ -201,7 +279,7 @@
      if (!expected.tables_known) begin
        exact_skipped++;
        return;
-@@ -1261,7 +1314,7 @@
+@@ -1261,7 +1356,7 @@
        hidden = 1'b0;
      end
      if (hidden) begin
@@ -210,7 +288,7 @@
      end
      redirect_count++;
      redirects_total++;
-@@ -2079,24 +2132,32 @@
+@@ -2079,24 +2174,32 @@
        image.add(at_line(FILTER_OFFSET + 2 * k), BR_JUMP, at_line(FILTER_OFFSET + 2 * ((k + 31) % 32)));
      end
      add_deep_calls(image, window_line(DEEP_OFFSET), window_line(DEEP_OFFSET + 16), 20);
@@ -253,7 +331,7 @@
    endtask
  
    task automatic wait_miss_of(logic [LINE_W-1:0] line, int limit = 600);
-@@ -2571,6 +2632,7 @@
+@@ -2571,6 +2674,7 @@
      drain(1'b1);
      status_check("reset_in_initialization", 1'b0);
      release_hold();
@@ -261,7 +339,7 @@
      summary("resets", $sformatf("%0d core resets, %s", core_reset_count, totals()));
    endtask
  
-@@ -2590,6 +2652,7 @@
+@@ -2590,6 +2694,7 @@
      cycles(1500);
      ring_reset(RING_RESET_MIN);
      cycles(1500);
@@ -269,7 +347,7 @@
      summary("random_start", totals());
    endtask
  
-@@ -2685,6 +2748,7 @@
+@@ -2685,6 +2790,7 @@
        checked++;
      end
      summary("ring_reset_sweep", $sformatf("%0d ring resets across a ring write", checked));
@@ -277,7 +355,7 @@
      summary("reset_sweep", totals());
    endtask
  
-@@ -2789,7 +2853,7 @@
+@@ -2789,7 +2895,7 @@
        begin
          // reset at its point of the sweep
          control_write_origin(8'h02, origin);
@@ -286,7 +364,7 @@
          #(at - $realtime);
          if (kind != 0) begin
            pulse_on = 1'b0;
-@@ -3237,6 +3301,7 @@
+@@ -3237,6 +3343,7 @@
        fail($sformatf("L2 hit return went to %s, not after its call", entry_text(trace_entry[first + 2])));
      end
      summary("l2_return", "an L2 hit ending in a return went on after its call");
@@ -294,7 +372,7 @@
  
      train_enable = 1'b1;
      resume_program();
-@@ -3553,6 +3618,8 @@
+@@ -3553,6 +3660,8 @@
        ring_read(unknown[i], value);
      end
      summary("registers", "reset values, writable bits and unknown addresses as specified");
@@ -303,7 +381,7 @@
  
      // frames owned by later blocks pass with the hop count less one
      for (int h = 1; h < 4; h++) begin
-@@ -3885,6 +3952,7 @@
+@@ -3885,6 +3994,7 @@
      if (exact_returns - earlier < 20) begin
        fail($sformatf("only %0d return targets checked exactly", exact_returns - earlier));
      end
@@ -311,7 +389,7 @@
      default_modes();
      resume_program();
      cycles(1500);
-@@ -3930,6 +3998,417 @@
+@@ -3930,6 +4040,417 @@
      summary("stress", totals());
    endtask
  
@@ -729,3 +807,11 @@
    task automatic run_test();
      start_resets();
      case (test_name)
+@@ -4068,6 +4589,7 @@
+     registers.ring_reset();
+ 
+     run_test();
++    lookup_read_summary();
+ 
+     if (failures == 0) begin
+       $display("BENCH PASS");

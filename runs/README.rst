@@ -30,9 +30,13 @@ Records:
 - ``release_1.0.rst``: the release run of commit 494537b, both outlines
 - ``strip_closure.rst``: the cause of that miss, the strip's floorplan trials,
   and the sign-off of both outlines on commit 0612333
+- ``eco1.rst``: late change 1 as an ECO on both routed 1.0 layouts, the patch,
+  its first routing and the sign-off runs that changed the ECO script
+- ``release_1.1.rst``: the release run of release 1.1, all four runs
 
 ``signoff.csv`` holds the figures of the last full sign-off run of each
-outline, written by the sign-off command's ``--record``. Runs named
+outline and of each outline's ECO (``trumpeter_bpu-eco1-base`` and
+``-strip``), written by the sign-off command's ``--record``. Runs named
 ``*-signoff`` are the layout that run judged; its own figures are in the row
 ``signoff-base`` (run 6) and ``signoff-base-7`` (run 7, which passed), from
 the sign-off command's timing at SS (setup) and FF (hold). Rows ``signoff-base-0612333`` and

@@ -23,11 +23,11 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+model = ["build/eco1/src/tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+model = ["build/eco1/src/tb/models/fakeram_256x128.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
