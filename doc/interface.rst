@@ -633,7 +633,9 @@ output valid and ready of the domain is low. A transfer at that first edge is
 not taken, so a peer must treat the assertion of ``rst_n`` as the end of every
 transfer in flight (the peers of the core links are reset with it). The end
 of reset is counted from the first rising edge at which the pin is sampled
-high, which needs the usual setup time before that edge.
+high, which needs the usual setup time before that edge and hold time after
+it (the release's recovery and removal checks at the synchronizer, which the
+block's timing models carry).
 
 Each reset acts alone: a core reset during a ring frame leaves the frame to
 complete in the ring domain, and a ring reset during core traffic changes only
