@@ -19,6 +19,50 @@ trumpeter_bpu-base,setup_slack_ns,0.106297
 trumpeter_bpu-base,synth_cells,25198
 trumpeter_bpu-base,timed_endpoints,42896
 trumpeter_bpu-base,wire_length_um,479707
+trumpeter_bpu-eco1-base,bench_cycles,40053
+trumpeter_bpu-eco1-base,bench_hit_block_interval,1
+trumpeter_bpu-eco1-base,bench_l2_resume_cycles,4
+trumpeter_bpu-eco1-base,bench_probe_interval,1
+trumpeter_bpu-eco1-base,bench_taken_block_interval,2
+trumpeter_bpu-eco1-base,bench_trained_block_rate_pct,97
+trumpeter_bpu-eco1-base,bench_training_records_per_100_blocks,72
+trumpeter_bpu-eco1-base,cell_area_um2,6399.35
+trumpeter_bpu-eco1-base,core_area_um2,44403.6
+trumpeter_bpu-eco1-base,die_area_um2,46293.4
+trumpeter_bpu-eco1-base,eco_cells_changed,80
+trumpeter_bpu-eco1-base,eco_nets_rerouted,238
+trumpeter_bpu-eco1-base,excepted_endpoints,1518
+trumpeter_bpu-eco1-base,exceptions,16
+trumpeter_bpu-eco1-base,hold_slack_ns,0.009694
+trumpeter_bpu-eco1-base,max_delays_ns,1.111
+trumpeter_bpu-eco1-base,period_ns,1.111
+trumpeter_bpu-eco1-base,power_mw,78.4091
+trumpeter_bpu-eco1-base,setup_slack_ns,0.103915
+trumpeter_bpu-eco1-base,synth_cells,25632
+trumpeter_bpu-eco1-base,timed_endpoints,42916
+trumpeter_bpu-eco1-base,wire_length_um,482414
+trumpeter_bpu-eco1-strip,bench_cycles,40053
+trumpeter_bpu-eco1-strip,bench_hit_block_interval,1
+trumpeter_bpu-eco1-strip,bench_l2_resume_cycles,4
+trumpeter_bpu-eco1-strip,bench_probe_interval,1
+trumpeter_bpu-eco1-strip,bench_taken_block_interval,2
+trumpeter_bpu-eco1-strip,bench_trained_block_rate_pct,97
+trumpeter_bpu-eco1-strip,bench_training_records_per_100_blocks,72
+trumpeter_bpu-eco1-strip,cell_area_um2,6394.98
+trumpeter_bpu-eco1-strip,core_area_um2,39581.8
+trumpeter_bpu-eco1-strip,die_area_um2,41393.4
+trumpeter_bpu-eco1-strip,eco_cells_changed,74
+trumpeter_bpu-eco1-strip,eco_nets_rerouted,239
+trumpeter_bpu-eco1-strip,excepted_endpoints,1518
+trumpeter_bpu-eco1-strip,exceptions,16
+trumpeter_bpu-eco1-strip,hold_slack_ns,0.009215
+trumpeter_bpu-eco1-strip,max_delays_ns,1.111
+trumpeter_bpu-eco1-strip,period_ns,1.111
+trumpeter_bpu-eco1-strip,power_mw,78.3161
+trumpeter_bpu-eco1-strip,setup_slack_ns,0.132407
+trumpeter_bpu-eco1-strip,synth_cells,25632
+trumpeter_bpu-eco1-strip,timed_endpoints,42916
+trumpeter_bpu-eco1-strip,wire_length_um,494328
 trumpeter_bpu-strip,bench_cycles,40053
 trumpeter_bpu-strip,bench_hit_block_interval,1
 trumpeter_bpu-strip,bench_l2_resume_cycles,4
