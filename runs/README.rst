@@ -41,3 +41,5 @@ outline and of each outline's ECO (``trumpeter_bpu-eco1-base`` and
 ``signoff-base`` (run 6) and ``signoff-base-7`` (run 7, which passed), from
 the sign-off command's timing at SS (setup) and FF (hold). Rows ``signoff-base-0612333`` and
 ``signoff-strip-0612333`` are the sign-off runs that passed both outlines.
+Rows ``eco1-*-trial`` are the first ECO sign-offs, which failed (``eco1.rst``),
+and ``signoff-eco1-*-ce75263`` the ECO sign-offs that passed.

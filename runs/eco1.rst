@@ -87,3 +87,39 @@ place, to the leaf of the same clock net whose buffer is nearest, one new
 flop to a leaf and never a leaf behind a clock gate (a first try without that
 rule picked two gated leaves, which would have changed the function). The
 clocks item then passed on both outlines (``--only clocks,frozen``).
+
+The passing runs
+----------------
+
+With the bench patch in (it also checks the L2 macros' enables through the
+patched macro model, which the ECO configuration takes from the patched
+copy), both ECO outlines passed on the tree of commit ce75263::
+
+    SIGNOFF PASS trumpeter_bpu-eco1-base: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS trumpeter_bpu-eco1-strip: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=====================================  ====================  ====================
+figure                                 base                  strip
+=====================================  ====================  ====================
+cells added / removed / resized        56 / 24 / 0           50 / 24 / 0
+start cells moved                      0                     0
+nets rerouted                          238                   239
+frozen items (ports, pins, pin order,  0 changes each        0 changes each
+outline, placement, clock tree)
+setup at SS, func                      +110.8 ps (1.0:       +132.4 ps (1.0:
+                                       +111.4)               +132.5)
+hold at FF                             +9.7 ps (1.0: +9.7)   +9.2 ps (1.0: +9.2)
+scan shift at SS                       +103.9 ps (1.0:       +387.4 ps (1.0:
+                                       +106.3)               +388.5)
+IR drop VDD / VSS                      1.52% / 1.43%         1.41% / 2.03%
+=====================================  ====================  ====================
+
+The worst setup paths are those of 1.0 (base ``be_redirect_valid`` to
+``u_lookup.redirect[57]``, strip ``u_lookup.lookup_address[5]`` to
+``[45]``), and so are the worst hold paths at FF (base
+``u_lookup.u_ras.g_entry[1].stored[29]`` to ``g_entry[4].stored[42]/SI``,
+strip ``u_pf_filter.g_entry[20].entry_line[21]`` to
+``g_entry[19].entry_line[21]/SI``). The ECO's own cells are on none of them.
+In the base, the worst scan shift path is the 1.0 one too (``rst_n`` to the
+enable of ``u_pf_filter.g_entry[25]``'s clock gate), with 2.4 ps less slack.
+We did not trace which edit of the ECO loads it.

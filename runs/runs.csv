@@ -39,3 +39,7 @@ signoff-base-0612333,sign-off,111.4,0.0,9.7,,0,6395.3,38765
 signoff-strip-0612333,sign-off,132.5,0.0,9.2,,0,6391.4,38984
 release-base-494537b,sign-off,111.4,0.0,9.7,,0,6395.3,38765
 release-strip-494537b,sign-off,132.5,0.0,9.2,,0,6391.4,38984
+eco1-base-trial,sign-off,110.6,0.0,9.7,,0,6399.3,38796
+eco1-strip-trial,sign-off,132.4,0.0,9.2,,0,6395.2,39012
+signoff-eco1-base-ce75263,sign-off,110.8,0.0,9.7,,0,6399.4,38797
+signoff-eco1-strip-ce75263,sign-off,132.4,0.0,9.2,,0,6395.0,39010
