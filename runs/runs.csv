@@ -43,3 +43,5 @@ eco1-base-trial,sign-off,110.6,0.0,9.7,,0,6399.3,38796
 eco1-strip-trial,sign-off,132.4,0.0,9.2,,0,6395.2,39012
 signoff-eco1-base-ce75263,sign-off,110.8,0.0,9.7,,0,6399.4,38797
 signoff-eco1-strip-ce75263,sign-off,132.4,0.0,9.2,,0,6395.0,39010
+release-eco1-base-3a812e4,sign-off,110.8,0.0,9.7,,0,6399.4,38797
+release-eco1-strip-3a812e4,sign-off,132.4,0.0,9.2,,0,6395.0,39010
