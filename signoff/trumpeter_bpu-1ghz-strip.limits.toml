@@ -1,0 +1,9 @@
+# Trumpeter-BPU 1.0 GHz grade, strip outline: the grade's limits and the strip
+# outline, which the grade keeps, since the chip's floorplan holds the block's
+# outline and pins
+include = "signoff/trumpeter_bpu-1ghz.limits.toml"
+
+# Die of the strip outline, as for 0.9 GHz: 270.86 x 152.82 um
+[[goal]]
+figure = "die_area_um2"
+max = 41400
