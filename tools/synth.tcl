@@ -38,7 +38,13 @@ if {$ftq_depth ne ""} {
   lappend parameters -parameter FTQ_DEPTH=$ftq_depth
 }
 read_rtl -top $top {*}$parameters {*}$env(RTL_FILES)
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# The functional constraints: constraints/ at 0.9 GHz, another folder for a
+# speed grade (CONSTRAINTS)
+set constraints_dir constraints
+if {[info exists env(CONSTRAINTS)]} {
+  set constraints_dir $env(CONSTRAINTS)
+}
+read_sdc -read_dir /opt/signoff $constraints_dir/func.sdc
 
 synthesize -stages $out/stages
 write_netlist $out/$top.v
