@@ -45,7 +45,7 @@ report_checks -path_delay min -scenes ff -digits 1 -to [get_pins -of_objects $ma
 # trees, and the scan inputs reach the first flop of each chain, paths that
 # the functional constraints leave out. Both are repaired under the shift
 # constraints, which replace the functional ones for the rest of this stage.
-read_constraints constraints/shift.sdc shift
+read_constraints $constraints_dir/shift.sdc shift
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10 {*}$hold_options
 detailed_placement

@@ -36,7 +36,7 @@ repair_timing -hold -hold_margin 10 {*}$hold_options
 # and test mode hands the reset pins to the reset trees. Both are repaired
 # once more under the shift constraints, which replace the functional ones
 # for the rest of this stage.
-read_constraints constraints/shift.sdc shift
+read_constraints $constraints_dir/shift.sdc shift
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10 {*}$hold_options
 detailed_placement

@@ -321,7 +321,7 @@ set locked [lock_start_cells]
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10 {*}$hold_options
-read_constraints constraints/shift.sdc shift
+read_constraints $constraints_dir/shift.sdc shift
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10 {*}$hold_options
 detailed_placement

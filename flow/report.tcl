@@ -7,7 +7,7 @@ source flow/setup.tcl
 
 set results $::env(RESULTS)
 set mode $::env(MODE)
-read_constraints constraints/$mode.sdc $mode
+read_constraints $constraints_dir/$mode.sdc $mode
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set spef $results/final.spef

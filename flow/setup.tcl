@@ -38,6 +38,13 @@ if {[file extension $start] eq ".odb"} {
   link_design $top
 }
 
+# Constraints of both modes lie in one folder: constraints/ at 0.9 GHz,
+# another for a speed grade (CONSTRAINTS)
+set constraints_dir constraints
+if {[info exists ::env(CONSTRAINTS)]} {
+  set constraints_dir $::env(CONSTRAINTS)
+}
+
 # Constraints. A query in them that matches nothing stops the flow, since the
 # constraint that uses it would quietly do nothing. After the clock tree the
 # stage sets ::clock_tree_built and reads them again. A mode name reads the

@@ -75,7 +75,11 @@ switch $part {
     foreach corner {ss tt ff} {
       read_spef -corner $corner $views/${top}_$corner.spef
     }
-    read_sdc constraints/$part.sdc
+    set constraints_dir constraints
+    if {[info exists ::env(CONSTRAINTS)]} {
+      set constraints_dir $::env(CONSTRAINTS)
+    }
+    read_sdc $constraints_dir/$part.sdc
     write_sdc -digits 4 $views/${top}_$part.sdc
     stamp $views/${top}_$part.sdc "#"
   }
