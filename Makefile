@@ -2,19 +2,23 @@
 #
 #   make place OUTLINE=base|strip    the flow through detailed placement
 #   make cts route eco final         clock tree, routing, the ECO round and the GDS
-#   make signoff [OUTLINE=...]       both outlines and their ECOs from a clean checkout,
-#                                    the sign-off command and the layout's own checks
+#   make signoff [OUTLINE=...]       every level (1.0, 1.1, 1.2) of both outlines from a clean
+#                                    checkout, the sign-off command and the layout's own checks
 #   make eco-final OUTLINE=...       late change 1 on the outline's routed layout
 #   make eco-signoff OUTLINE=...     its sign-off and own checks
+#   make final LEVEL=1ghz OUTLINE=.. the 1.0 GHz grade (release 1.2), a new implementation
+#   make grade-signoff OUTLINE=...   its sign-off and own checks
 #   make scan-check                  scan shift simulation of the final netlist
 #   make targets-final               floorplan, scan and layer targets of the routed layout
 #   make test                        what CI runs: sign-off's function checks, the flow and its checks
 #   make ci                          the flow's part of it, on the base outline
 #   make reset-check                 the four-state reset simulation and its deliberate fault
 #   make kept-pins                   pins of the two outlines compared
-#   make picture OUTLINE=base|strip  a PNG of the routed layout (LEVEL=eco1: of its ECO)
-#   make views [OUTLINE=base|strip]  hand-off views, of both ECO layouts (release 1.1) by default;
-#                                    LEVEL= with OUTLINE gives a 1.0 layout's
+#   make picture OUTLINE=base|strip  a PNG of the routed layout (LEVEL=eco1: of its ECO,
+#                                    LEVEL=1ghz: of the grade)
+#   make views [OUTLINE=base|strip]  hand-off views, of both grade layouts (release 1.2) by
+#                                    default; VIEW_LEVEL=eco1 gives release 1.1's, and LEVEL=
+#                                    with OUTLINE a 1.0 layout's
 #   make views-case                  the views read-back check on a broken copy
 #
 # FTQ_DEPTH=N synthesizes another queue depth than the RTL's default.
@@ -30,15 +34,30 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
-SYNTH_DIR := $(BUILD)/synth
-LAYOUT_DIR := $(BUILD)/$(OUTLINE)
 # The final layout that the checks, views and picture take: LEVEL=eco1 gives
-# the ECO's layout of the outline
+# the ECO's layout of the outline, LEVEL=1ghz the 1.0 GHz grade's
 LEVEL ?=
 FINAL_DIR := $(BUILD)/$(if $(LEVEL),$(LEVEL)-)$(OUTLINE)
+
+# The 1.0 GHz grade (LEVEL=1ghz) is a new implementation of the patched RTL
+# of late change 1 with the same flow, from its own constraints folder. Its
+# synthesis, stages and final layout have folders of their own.
+GRADES := 1ghz
+ifneq ($(filter $(LEVEL),$(GRADES)),)
+RTL_FILES := $(addprefix $(BUILD)/eco1/src/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+RTL_SOURCE := $(BUILD)/eco1/src/applied.sha
+CONSTRAINTS := constraints/$(LEVEL)
+SYNTH_DIR := $(BUILD)/$(LEVEL)/synth
+LAYOUT_DIR := $(BUILD)/$(LEVEL)-$(OUTLINE)
+else
+RTL_SOURCE :=
+CONSTRAINTS := constraints
+SYNTH_DIR := $(BUILD)/synth
+LAYOUT_DIR := $(BUILD)/$(OUTLINE)
+endif
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
-export FLOW_HOME DESIGN PLATFORM_DIR RTL_FILES OUTLINE
+export FLOW_HOME DESIGN PLATFORM_DIR RTL_FILES OUTLINE CONSTRAINTS
 
 .DELETE_ON_ERROR:
 .PHONY: test bench reset-check synth floorplan pdn place cts route eco final ci early equivalence targets targets-case kept-pins picture \
@@ -56,57 +75,59 @@ final: $(LAYOUT_DIR)/final.gds
 # Stages rerun when the content of an input or a setting changes, not its
 # date: each stage depends on a list of hashes that is rewritten only when it
 # differs.
+# The list is written under the shell's process number first, so that makes
+# side by side never share a half-written list.
 define inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); echo '$(2)'; } > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # Synthesis
-SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS)/func.sdc
 
-$(SYNTH_DIR)/inputs.sha: FORCE
+$(SYNTH_DIR)/inputs.sha: $(RTL_SOURCE) FORCE
 	$(call inputs,$(SYNTH_INPUTS),FTQ_DEPTH=$(FTQ_DEPTH))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(SYNTHESIZE) $(DESIGN) $(SYNTH_DIR) $(FTQ_DEPTH) > $(SYNTH_DIR)/synth.log 2>&1
 
 # Layout stages, one folder for each outline
-LAYOUT_COMMON := flow/setup.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk $(LAYOUT_SETTINGS)
+LAYOUT_COMMON := flow/setup.tcl $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc tools/tools.mk $(LAYOUT_SETTINGS)
 
 $(LAYOUT_DIR)/floorplan.sha: $(NETLIST) FORCE
 	$(call inputs,$(NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl,OUTLINE=$(OUTLINE))
 
 $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.sha
-	NETLIST=$(NETLIST) SDC=constraints/func.sdc RESULTS=$(LAYOUT_DIR) \
+	NETLIST=$(NETLIST) SDC=$(CONSTRAINTS)/func.sdc RESULTS=$(LAYOUT_DIR) \
 	  $(LAYOUT) flow/floorplan.tcl > $(LAYOUT_DIR)/floorplan.log 2>&1
 
 $(LAYOUT_DIR)/pdn.sha: $(LAYOUT_DIR)/floorplan.odb FORCE
 	$(call inputs,$(LAYOUT_DIR)/floorplan.odb $(LAYOUT_COMMON) flow/pdn.tcl,)
 
 $(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/pdn.sha
-	START=$(LAYOUT_DIR)/floorplan.odb SDC=constraints/func.sdc RESULTS=$(LAYOUT_DIR) \
+	START=$(LAYOUT_DIR)/floorplan.odb SDC=$(CONSTRAINTS)/func.sdc RESULTS=$(LAYOUT_DIR) \
 	  $(LAYOUT) flow/pdn.tcl > $(LAYOUT_DIR)/pdn.log 2>&1
 
 $(LAYOUT_DIR)/placed.sha: $(LAYOUT_DIR)/pdn.odb FORCE
 	$(call inputs,$(LAYOUT_DIR)/pdn.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan.tcl,)
 
 $(LAYOUT_DIR)/placed.odb: $(LAYOUT_DIR)/placed.sha
-	START=$(LAYOUT_DIR)/pdn.odb SDC=constraints/func.sdc RESULTS=$(LAYOUT_DIR) \
+	START=$(LAYOUT_DIR)/pdn.odb SDC=$(CONSTRAINTS)/func.sdc RESULTS=$(LAYOUT_DIR) \
 	  $(LAYOUT) flow/place.tcl > $(LAYOUT_DIR)/place.log 2>&1
 
 $(LAYOUT_DIR)/cts.sha: $(LAYOUT_DIR)/placed.odb FORCE
 	$(call inputs,$(LAYOUT_DIR)/placed.odb $(LAYOUT_COMMON) flow/cts.tcl,CTS_ARGS=$(CTS_ARGS))
 
 $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.sha
-	START=$(LAYOUT_DIR)/placed.odb SDC=constraints/func.sdc RESULTS=$(LAYOUT_DIR) \
+	START=$(LAYOUT_DIR)/placed.odb SDC=$(CONSTRAINTS)/func.sdc RESULTS=$(LAYOUT_DIR) \
 	  $(LAYOUT) flow/cts.tcl > $(LAYOUT_DIR)/cts.log 2>&1
 
 $(LAYOUT_DIR)/route.sha: $(LAYOUT_DIR)/cts.odb FORCE
 	$(call inputs,$(LAYOUT_DIR)/cts.odb $(LAYOUT_COMMON) flow/route.tcl,)
 
 $(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.sha
-	START=$(LAYOUT_DIR)/cts.odb SDC=constraints/func.sdc RESULTS=$(LAYOUT_DIR) \
+	START=$(LAYOUT_DIR)/cts.odb SDC=$(CONSTRAINTS)/func.sdc RESULTS=$(LAYOUT_DIR) \
 	  $(LAYOUT) flow/route.tcl > $(LAYOUT_DIR)/route.log 2>&1
 
 # ECO round on the router's own extraction
@@ -114,7 +135,7 @@ $(LAYOUT_DIR)/eco.sha: $(LAYOUT_DIR)/route.odb FORCE
 	$(call inputs,$(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.spef $(LAYOUT_COMMON) flow/eco.tcl,)
 
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.sha
-	START=$(LAYOUT_DIR)/route.odb SPEF=$(LAYOUT_DIR)/route.spef SDC=constraints/func.sdc RESULTS=$(LAYOUT_DIR) \
+	START=$(LAYOUT_DIR)/route.odb SPEF=$(LAYOUT_DIR)/route.spef SDC=$(CONSTRAINTS)/func.sdc RESULTS=$(LAYOUT_DIR) \
 	  $(LAYOUT) flow/eco.tcl > $(LAYOUT_DIR)/eco.log 2>&1
 
 # Final layout: the ECO round's database, DEF and netlist, and the GDS merged
@@ -124,7 +145,7 @@ $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/eco.odb
 	cp $(LAYOUT_DIR)/eco.v $(LAYOUT_DIR)/final.v
 	cp $(LAYOUT_DIR)/eco.def $@
 	for mode in func shift; do \
-	  START=$(LAYOUT_DIR)/final.odb MODE=$$mode SDC=constraints/func.sdc RESULTS=$(LAYOUT_DIR) \
+	  START=$(LAYOUT_DIR)/final.odb MODE=$$mode SDC=$(CONSTRAINTS)/func.sdc RESULTS=$(LAYOUT_DIR) \
 	    $(LAYOUT) flow/report.tcl > $(LAYOUT_DIR)/report_$$mode.log 2>&1 || exit 1; \
 	done
 
@@ -133,20 +154,25 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
 	  > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -5 $(LAYOUT_DIR)/gds.log; exit 1; }
 
 # Sign-off of one outline, then the layout's own checks; every part runs, and
-# the target fails if any part does. Without OUTLINE on the command line, both
-# outlines in turn. Each run records its figures in runs/signoff.csv.
+# the target fails if any part does. Without OUTLINE on the command line,
+# every level: the six layouts are built (two at a time), the 1.0 and 1.1
+# layouts are compared with their releases, and the six sign-off runs (1.0,
+# 1.1 and 1.2 in both outlines) go SIGNOFF_JOBS at a time, each with its own
+# checks. Each run records its figures in runs/signoff.csv.
 OUTLINES := base strip
 SIGNOFF_OUT = $(BUILD)/signoff/full-$(OUTLINE)
+SIGNOFF_JOBS ?= 2
+SIGNOFF_RUNS := $(foreach outline,$(OUTLINES),signoff-run-$(outline) eco-signoff-run-$(outline) grade-signoff-run-$(outline))
+LAYOUT_RUNS := $(foreach outline,$(OUTLINES),layouts-$(outline))
+.PHONY: layouts $(LAYOUT_RUNS) $(SIGNOFF_RUNS) layouts-as-before layouts-as-before-case layout-hashes
 ifeq ($(origin OUTLINE),file)
 signoff:
 	status=0; \
-	for outline in $(OUTLINES); do \
-	  $(MAKE) --no-print-directory signoff OUTLINE=$$outline || status=1; \
-	done; \
-	for outline in $(OUTLINES); do \
-	  $(MAKE) --no-print-directory eco-signoff OUTLINE=$$outline || status=1; \
-	done; \
+	$(MAKE) --no-print-directory layouts || status=1; \
+	$(MAKE) --no-print-directory layouts-as-before layouts-as-before-case || status=1; \
+	$(MAKE) --no-print-directory -k -O -j $(SIGNOFF_JOBS) $(SIGNOFF_RUNS) || status=1; \
 	$(MAKE) --no-print-directory eco-kept-pins || status=1; \
+	$(MAKE) --no-print-directory grade-kept-pins || status=1; \
 	exit $$status
 else
 signoff: final
@@ -157,6 +183,51 @@ signoff: final
 	done; \
 	exit $$status
 endif
+
+# The six layouts: synthesis of each level first, then each outline's chain
+# of levels, the two outlines side by side
+layouts:
+	$(MAKE) --no-print-directory synth LEVEL=
+	$(MAKE) --no-print-directory eco-synth LEVEL=
+	$(MAKE) --no-print-directory synth LEVEL=$(GRADE)
+	$(MAKE) --no-print-directory -j 2 $(LAYOUT_RUNS)
+
+$(LAYOUT_RUNS): layouts-%:
+	$(MAKE) --no-print-directory final OUTLINE=$* LEVEL=
+	$(MAKE) --no-print-directory eco-final OUTLINE=$* LEVEL=
+	$(MAKE) --no-print-directory final OUTLINE=$* LEVEL=$(GRADE)
+
+signoff-run-%:
+	$(MAKE) --no-print-directory signoff OUTLINE=$* LEVEL=
+
+eco-signoff-run-%:
+	$(MAKE) --no-print-directory eco-signoff OUTLINE=$* LEVEL=
+
+grade-signoff-run-%:
+	$(MAKE) --no-print-directory grade-signoff OUTLINE=$* LEVEL=
+
+# The 1.0 and 1.1 layouts as released: the DEF and netlist of each must have
+# the content that runs/layouts.sha256 records (written by make layout-hashes
+# from the release's layouts). The GDS is merged from the DEF. The comparison
+# must fail on a netlist with one line added.
+LAYOUT_HASHES := runs/layouts.sha256
+RELEASED_LAYOUTS := $(foreach level,base strip eco1-base eco1-strip,$(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.v)
+layouts-as-before:
+	grep -v '^#' $(LAYOUT_HASHES) | sed 's#  build/#  $(BUILD)/#' | sha256sum --check --strict -
+	@echo "the 1.0 and 1.1 layouts are those of their releases"
+
+layouts-as-before-case:
+	mkdir -p $(BUILD)/as_before_case
+	{ cat $(BUILD)/base/final.v; echo '// one line more'; } > $(BUILD)/as_before_case/final.v
+	grep '  build/base/final.v$$' $(LAYOUT_HASHES) | sed 's#  build/base/#  $(BUILD)/as_before_case/#' > $(BUILD)/as_before_case/list.sha256
+	! sha256sum --check --strict $(BUILD)/as_before_case/list.sha256 > $(BUILD)/as_before_case/check.log 2>&1
+	grep -q 'final.v: FAILED' $(BUILD)/as_before_case/check.log
+	@echo "the comparison finds the changed netlist"
+
+layout-hashes:
+	{ echo "# Generated by make layout-hashes: content of the 1.0 and 1.1 layouts as released,"; \
+	  echo "# which make layouts-as-before compares"; \
+	  sha256sum $(RELEASED_LAYOUTS) | sed 's#  $(BUILD)/#  build/#'; } > $(LAYOUT_HASHES)
 
 # Supply feed points of the outline's own straps, into its sign-off power
 # section (committed, since the sign-off reads it from the checkout)
@@ -169,8 +240,9 @@ signoff-quick: final
 	signoff run signoff/$(DESIGN).toml -D outline=$(OUTLINE) --only slack,electrical \
 	  --out $(BUILD)/signoff/quick$(if $(filter-out base,$(OUTLINE)),-$(OUTLINE))
 
-# What CI runs on every landing, the ECO's function checks and early run too
-test: bench reset-check ci eco-bench eco-four-state eco-early
+# What CI runs on every landing, the ECO's function checks and early run, and
+# the grade's lock and design checks and early run too
+test: bench reset-check ci eco-bench eco-four-state eco-early grade-bench grade-early
 
 # The testbench and its mutants, by the sign-off command's function checks
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
@@ -295,7 +367,7 @@ VIEW_CHECK = LAYOUT_DEF=$(FINAL_DIR)/final.def openroad -no_splash -threads 1 -e
 
 .PHONY: views-all views-case
 
-# Without OUTLINE on the command line, both outlines of release 1.1
+# Without OUTLINE on the command line, both outlines of release 1.2
 ifeq ($(origin OUTLINE),file)
 views: views-all
 else
@@ -305,7 +377,7 @@ views: $(VIEW_FILES)
 	grep '^views: .* read back' $(VIEWS_DIR)/check.log
 endif
 
-VIEW_LEVEL ?= eco1
+VIEW_LEVEL ?= 1ghz
 views-all:
 	for outline in $(VIEW_OUTLINES); do $(MAKE) --no-print-directory views OUTLINE=$$outline LEVEL=$(VIEW_LEVEL) || exit 1; done
 
@@ -337,14 +409,14 @@ $(VIEWS_DIR)/$(DESIGN)_tt.spef $(VIEWS_DIR)/$(DESIGN)_ff.spef: $(VIEWS_DIR)/$(DE
 
 # The timing models come from a copy of the functional constraints without
 # the input driving cells, which the model would count into every arc.
-$(VIEWS_DIR)/func_views.sdc: constraints/func.sdc flow/views_sdc.py | $(VIEWS_DIR)
+$(VIEWS_DIR)/func_views.sdc: $(CONSTRAINTS)/func.sdc flow/views_sdc.py | $(VIEWS_DIR)
 	python3 flow/views_sdc.py $< $@
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/func_views.sdc flow/views.tcl
 	VIEW=$* SDC=$(VIEWS_DIR)/func_views.sdc $(VIEW_RUN) > $(VIEWS_DIR)/$*.log 2>&1 \
 	  || { tail -5 $(VIEWS_DIR)/$*.log; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(CONSTRAINTS)/%.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) flow/views.tcl
 	VIEW=$* $(VIEW_RUN) > $(VIEWS_DIR)/$*.log 2>&1 || { tail -5 $(VIEWS_DIR)/$*.log; exit 1; }
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(FINAL_DIR)/final.odb flow/views.tcl | $(VIEWS_DIR)
@@ -356,3 +428,6 @@ $(VIEWS_DIR)/final.v $(VIEWS_DIR)/final.gds: $(VIEWS_DIR)/final.%: $(FINAL_DIR)/
 
 # Late change 1
 include eco/eco1.mk
+
+# Release 1.2, the 1.0 GHz speed grade
+include grade/1ghz.mk
