@@ -47,10 +47,12 @@ ifneq ($(filter $(LEVEL),$(GRADES)),)
 RTL_FILES := $(addprefix $(BUILD)/eco1/src/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 RTL_SOURCE := $(BUILD)/eco1/src/applied.sha
 CONSTRAINTS := constraints/$(LEVEL)
+export GRADE_SETTINGS := flow/grade/$(LEVEL).tcl
 SYNTH_DIR := $(BUILD)/$(LEVEL)/synth
 LAYOUT_DIR := $(BUILD)/$(LEVEL)-$(OUTLINE)
 else
 RTL_SOURCE :=
+export GRADE_SETTINGS :=
 CONSTRAINTS := constraints
 SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/$(OUTLINE)
@@ -93,7 +95,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(SYNTHESIZE) $(DESIGN) $(SYNTH_DIR) $(FTQ_DEPTH) > $(SYNTH_DIR)/synth.log 2>&1
 
 # Layout stages, one folder for each outline
-LAYOUT_COMMON := flow/setup.tcl $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc tools/tools.mk $(LAYOUT_SETTINGS)
+LAYOUT_COMMON := flow/setup.tcl $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc tools/tools.mk $(LAYOUT_SETTINGS) $(GRADE_SETTINGS)
 
 $(LAYOUT_DIR)/floorplan.sha: $(NETLIST) FORCE
 	$(call inputs,$(NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl,OUTLINE=$(OUTLINE))
@@ -342,11 +344,18 @@ kept-pins:
 	grep -q 'MISS: fetch_q_data\[73\] differs' $(BUILD)/strip/moved_pin_check.log
 
 # Picture of the routed layout. It reads the DEF that make final leaves and
-# stops if it is missing, so this target never rebuilds the layout.
+# stops if it is missing, so this target never rebuilds the layout. LEVEL=eco1
+# marks the cells that the ECO added to the 1.0 layout (fill left out),
+# LEVEL=1ghz the SLVT cells.
+PICTURE_MARKS_eco1 = MARK_CELLS=$(FINAL_DIR)/eco_cells.tsv MARK_LABEL="ECO cells" PICTURE_TITLE="$(DESIGN) release 1.1"
+PICTURE_MARKS_1ghz = MARK_SLVT=1 PICTURE_TITLE="$(DESIGN) release 1.2 (1.0 GHz)"
 picture:
 	@test -s $(FINAL_DIR)/final.def || { echo "$(FINAL_DIR)/final.def is missing: build the layout first"; exit 1; }
-	LAYOUT_DEF=$(FINAL_DIR)/final.def PICTURE=$(FINAL_DIR)/final.png PICTURE_WIDTH=1200 \
+	$(if $(filter eco1,$(LEVEL)),python3 flow/eco_cells.py $(BUILD)/$(OUTLINE)/final.def $(FINAL_DIR)/final.def \
+	  $(FINAL_DIR)/patch_reasons.tsv > $(FINAL_DIR)/eco_cells.tsv)
+	LAYOUT_DEF=$(FINAL_DIR)/final.def PICTURE=$(FINAL_DIR)/final.png PICTURE_WIDTH=1200 $(PICTURE_MARKS_$(LEVEL)) \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+	grep '^picture:' $(FINAL_DIR)/picture.log || true
 	convert $(FINAL_DIR)/final.png -dither None -colors 32 -strip doc/layout_$(if $(LEVEL),$(LEVEL)_)$(OUTLINE).png
 
 # Hand-off views of the routed layout: abstract, netlist, GDS, and for each
