@@ -27,6 +27,13 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+if {$routed_case_repair} {
+  # The timer gives no slew to a net that case analysis holds, so the scan
+  # enable's tree is repaired with its case lifted, then held low again
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+}
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10 {*}$hold_options
 

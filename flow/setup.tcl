@@ -94,7 +94,14 @@ set_wire_rc -clock -layer M5
 # scan twin, and clock gates (the RTL instantiates its own)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* SDFL* ICG*}
 
+# Electrical repair of the scan enable's tree on the routed layout, which a
+# speed grade's settings file (GRADE_SETTINGS) may turn on
+set routed_case_repair 0
+
 # Settings that belong to one layout tool are kept with the tools
 if {[info exists ::env(LAYOUT_SETTINGS)]} {
   source $::env(LAYOUT_SETTINGS)
+}
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
 }
