@@ -120,6 +120,45 @@ The worst setup paths are those of 1.0 (base ``be_redirect_valid`` to
 ``u_lookup.u_ras.g_entry[1].stored[29]`` to ``g_entry[4].stored[42]/SI``,
 strip ``u_pf_filter.g_entry[20].entry_line[21]`` to
 ``g_entry[19].entry_line[21]/SI``). The ECO's own cells are on none of them.
+
 In the base, the worst scan shift path is the 1.0 one too (``rst_n`` to the
 enable of ``u_pf_filter.g_entry[25]``'s clock gate), with 2.4 ps less slack.
-We did not trace which edit of the ECO loads it.
+Most of it comes from the new enable of L2 way 7. The patch replaces the
+driver of that macro's ``ce_in`` (``_29298_``) by ``eco1_cell_37``, which is
+placed 17.5 um lower, beside the reset tree. Its output ``eco1_net_37`` leaves
+on M6 on the track next to ``_14940_``, the reset net from
+``u_core_reset.u_test_mux`` to ``rebuffer4290``, and runs beside it for
+6.9 um, where that track was empty in 1.0. ``_14940_`` keeps its route and
+its one sink but gains 0.8 fF of coupling, which slows the mux and the buffer
+after it by 1.75 ps. The other 0.64 ps is on the launch side. The three new
+core flops (9,601 registers on ``clk`` against 9,598) move the mean clock
+arrival at SS by 0.08 ps. The budget of ``rst_n`` then counts from another
+register (``u_l2_lookup.g_capture[5].stored[51]`` in 1.0,
+``u_ftq.g_entry[8].entry[44]`` in 1.1), whose clock arrives later. The
+capture side does not move, because the bound ignores clock latency. The
+figures below are from OpenROAD's timer on the routed DEFs of 1.0 and 1.1,
+SS, shift constraints, with the via resistance and the flop library that the
+sign-off uses (times in ps):
+
+====================================  ========  ========  ========
+stage                                 1.0       1.1       change
+====================================  ========  ========  ========
+input delay of ``rst_n``              316.01    316.65    +0.64
+load of ``u_core_reset.u_test_mux``   5.58 fF   6.13 fF   +0.55 fF
+slew at ``u_core_reset.u_test_mux``   30.85     32.90     +2.05
+``u_core_reset.u_test_mux``           34.27     35.20     +0.93
+wire to ``rebuffer4290``              2.62      2.93      +0.31
+``rebuffer4290``                      25.16     25.67     +0.51
+the other stages                                          -0.01
+arrival at the enable                 957.56    959.94    +2.38
+slack                                 +106.30   +103.92   -2.38
+====================================  ========  ========  ========
+
+These slacks are the sign-off's. Without the via resistance and with the
+kit's own flop library, the same timer gives +135.92 ps and +133.98 ps. The
+mux stage then grows by 1.74 ps and the input delay by 0.24 ps. That library
+leaves 1,593 registers on ``clk`` for the mean instead of 9,598, and other
+reference registers are picked. The coupling on ``_14940_`` is the
+same in every setup we ran, while the launch-side share depends on which
+register lies nearest the mean. We did not try a route of ``eco1_net_37`` off
+that track.
