@@ -172,7 +172,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory layouts || status=1; \
 	$(MAKE) --no-print-directory layouts-as-before layouts-as-before-case || status=1; \
-	$(MAKE) --no-print-directory -k -O -j $(SIGNOFF_JOBS) $(SIGNOFF_RUNS) || status=1; \
+	$(MAKE) --no-print-directory -k -Orecurse -j $(SIGNOFF_JOBS) $(SIGNOFF_RUNS) || status=1; \
 	$(MAKE) --no-print-directory eco-kept-pins || status=1; \
 	$(MAKE) --no-print-directory grade-kept-pins || status=1; \
 	exit $$status
@@ -199,13 +199,13 @@ $(LAYOUT_RUNS): layouts-%:
 	$(MAKE) --no-print-directory eco-final OUTLINE=$* LEVEL=
 	$(MAKE) --no-print-directory final OUTLINE=$* LEVEL=$(GRADE)
 
-signoff-run-%:
+$(filter signoff-run-%,$(SIGNOFF_RUNS)): signoff-run-%:
 	$(MAKE) --no-print-directory signoff OUTLINE=$* LEVEL=
 
-eco-signoff-run-%:
+$(filter eco-signoff-run-%,$(SIGNOFF_RUNS)): eco-signoff-run-%:
 	$(MAKE) --no-print-directory eco-signoff OUTLINE=$* LEVEL=
 
-grade-signoff-run-%:
+$(filter grade-signoff-run-%,$(SIGNOFF_RUNS)): grade-signoff-run-%:
 	$(MAKE) --no-print-directory grade-signoff OUTLINE=$* LEVEL=
 
 # The 1.0 and 1.1 layouts as released: the DEF and netlist of each must have
@@ -242,9 +242,12 @@ signoff-quick: final
 	signoff run signoff/$(DESIGN).toml -D outline=$(OUTLINE) --only slack,electrical \
 	  --out $(BUILD)/signoff/quick$(if $(filter-out base,$(OUTLINE)),-$(OUTLINE))
 
-# What CI runs on every landing, the ECO's function checks and early run, and
-# the grade's lock and design checks and early run too
-test: bench reset-check ci eco-bench eco-four-state eco-early grade-bench grade-early
+# What CI runs on every landing: the function checks of 1.0, the ECO's
+# four-state run and early run, and the grade's lock and design checks and
+# early run. The bench, coverage and mutants of the patched copy (make
+# eco-bench) only repeat checks on locked, unchanged sources, and run in the
+# sign-off runs of 1.1 and 1.2 that make signoff makes.
+test: bench reset-check ci eco-four-state eco-early grade-bench grade-early
 
 # The testbench and its mutants, by the sign-off command's function checks
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants

@@ -1,4 +1,44 @@
 name,figure,value
+trumpeter_bpu-1ghz-base,bench_cycles,40139
+trumpeter_bpu-1ghz-base,bench_hit_block_interval,1
+trumpeter_bpu-1ghz-base,bench_l2_resume_cycles,4
+trumpeter_bpu-1ghz-base,bench_probe_interval,1
+trumpeter_bpu-1ghz-base,bench_taken_block_interval,2
+trumpeter_bpu-1ghz-base,bench_trained_block_rate_pct,97
+trumpeter_bpu-1ghz-base,bench_training_records_per_100_blocks,72
+trumpeter_bpu-1ghz-base,cell_area_um2,6327.79
+trumpeter_bpu-1ghz-base,core_area_um2,44403.6
+trumpeter_bpu-1ghz-base,die_area_um2,46293.4
+trumpeter_bpu-1ghz-base,excepted_endpoints,1518
+trumpeter_bpu-1ghz-base,exceptions,16
+trumpeter_bpu-1ghz-base,hold_slack_ns,0.009632
+trumpeter_bpu-1ghz-base,max_delays_ns,1
+trumpeter_bpu-1ghz-base,period_ns,1
+trumpeter_bpu-1ghz-base,power_mw,86.7395
+trumpeter_bpu-1ghz-base,setup_slack_ns,0.101363
+trumpeter_bpu-1ghz-base,synth_cells,25105
+trumpeter_bpu-1ghz-base,timed_endpoints,42916
+trumpeter_bpu-1ghz-base,wire_length_um,477011
+trumpeter_bpu-1ghz-strip,bench_cycles,40139
+trumpeter_bpu-1ghz-strip,bench_hit_block_interval,1
+trumpeter_bpu-1ghz-strip,bench_l2_resume_cycles,4
+trumpeter_bpu-1ghz-strip,bench_probe_interval,1
+trumpeter_bpu-1ghz-strip,bench_taken_block_interval,2
+trumpeter_bpu-1ghz-strip,bench_trained_block_rate_pct,97
+trumpeter_bpu-1ghz-strip,bench_training_records_per_100_blocks,72
+trumpeter_bpu-1ghz-strip,cell_area_um2,6432.64
+trumpeter_bpu-1ghz-strip,core_area_um2,39581.8
+trumpeter_bpu-1ghz-strip,die_area_um2,41393.4
+trumpeter_bpu-1ghz-strip,excepted_endpoints,1518
+trumpeter_bpu-1ghz-strip,exceptions,16
+trumpeter_bpu-1ghz-strip,hold_slack_ns,0.009674
+trumpeter_bpu-1ghz-strip,max_delays_ns,1
+trumpeter_bpu-1ghz-strip,period_ns,1
+trumpeter_bpu-1ghz-strip,power_mw,87.3101
+trumpeter_bpu-1ghz-strip,setup_slack_ns,0.052029
+trumpeter_bpu-1ghz-strip,synth_cells,25105
+trumpeter_bpu-1ghz-strip,timed_endpoints,42916
+trumpeter_bpu-1ghz-strip,wire_length_um,494417
 trumpeter_bpu-base,bench_cycles,40053
 trumpeter_bpu-base,bench_hit_block_interval,1
 trumpeter_bpu-base,bench_l2_resume_cycles,4
