@@ -8,7 +8,8 @@ mode changes, and one the budgets. Each finding was checked against the plan
 and the ASAP7 kit before it was accepted, and the plan was then fixed as the
 table shows. R14 to R16 came from a later reading of the plan and were handled
 in the same way. R17 to R20 came from one reading of the plan's section on late
-change 1 (the L2 lookup switch), before that change was made.
+change 1 (the L2 lookup switch), before that change was made, and R21 to R23
+from one reading of its section on the 1.0 GHz speed grade.
 
 The last column names the check that must cover each fix. A "bench run" is a
 run of the self-checking testbench, and its name here gives the run's subject.
@@ -211,3 +212,40 @@ run of the self-checking testbench, and its name here gives the run's subject.
        other start cell, so cells moved stays 0.
      - sign-off item frozen of ``trumpeter_bpu-eco1-base`` and
        ``trumpeter_bpu-eco1-strip``
+   * - R21, the crossing bound binds scan shift
+     - ``max_delay_ns`` has no mode, so every ``set_max_delay`` of both
+       modes must fit 1,000 ps. In shift the test mux hands ``rst_n`` to
+       the whole reset tree, and the base's worst shift path (``rst_n`` to
+       the enable of a filter entry's clock gate) had +103.9 ps against
+       1,111 ps, about 7 ps short of 1,000 ps.
+     - high
+     - Timing the resets in shift as tester inputs with the 4 ns budget was
+       tried first on the 1.1 layouts. The ring reset also reaches the core
+       domain's synchronizer of the ring reset, a crossing whose bound stays
+       (-3,277.7 ps against 1,000 ps), so the resets keep their 1,000 ps
+       bound in shift and the grade's implementation makes the paths fit.
+     - sign-off items timing and sdc of the shift mode in
+       ``trumpeter_bpu-1ghz-base`` and ``trumpeter_bpu-1ghz-strip``
+   * - R22, a netlist resynthesized at 1.0 ns may not fit the kept die
+     - The floorplan check holds the starting utilization within half a
+       point of 50% and 56%. The strip starts at 56.02%, so the
+       scan-inserted netlist may grow by only about 190 um2 (3.6%), the base
+       by about 250 um2. Upsizing for a 111 ps shorter clock would stop the
+       strip's floorplan.
+     - high
+     - The grade keeps the floorplan check and the die. Its netlist stays in
+       the window, and the speed comes from SLVT swaps (same footprints),
+       placement and repair after placement.
+     - floorplan reports of ``build/1ghz-base`` and ``build/1ghz-strip``,
+       and the die-area goals of both grade runs
+   * - R23, moving M9 straps changes the chip's supply pins
+     - The integration notes make the M9 straps the block's supply pins, and
+       the chip's redistribution bars are tied where they cross them. If
+       macros move, the channel pairs move with them, and a chip that holds
+       the 1.1 abstract would have no vias for the grade's feed points.
+     - high
+     - Each outline keeps its 1.1 M9 straps exactly (position, width, net,
+       span). The macros stay in place, and the kept-abstract check compares
+       the straps as well as the pins.
+     - ``make grade-kept-abstract`` on each grade layout against the 1.1
+       layout of its outline

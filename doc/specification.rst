@@ -627,3 +627,137 @@ start cells moved, other than those listed      0
 cells added, removed and resized together       200 at most
 nets rerouted                                   reported
 ==============================================  ===================
+
+Speed grade 1.0 GHz
+-------------------
+
+Release 1.1 at 0.9 GHz stays the delivered design. The chip's faster part
+runs its memory at DDR5-8000 and its core clock at one-eighth of the transfer
+rate, so release 1.2 closes the same function at 1.0 GHz (1,000 ps at SS,
+0.63 V, 100 C with OCV) in both outlines. The function is exactly that of
+1.1, the frozen RTL with the late change 1 patch, and the testbench is 1.1's,
+run at the 1,000 ps period. The grade changes no RTL and no test.
+
+The grade's limits are ``signoff/trumpeter_bpu-1ghz.limits.toml`` and, for
+each outline, ``signoff/trumpeter_bpu-1ghz-base.limits.toml`` or
+``-1ghz-strip``, which add the outline's die-area goal. Everything else is as
+at 0.9 GHz:
+
+==========================================  ===============================
+target                                      1.0 GHz grade
+==========================================  ===============================
+``clk`` period at SS                        1,000 ps
+setup and hold uncertainty                  35 and 8 ps, OCV 5% (10% on
+                                            the macros)
+hold                                        met at SS and FF
+``ring_clk`` and scan shift                 10 ns
+bound of crossings and asynchronous         1,000 ps, in both modes
+inputs (``max_delay_ns``)
+port budgets                                east 400, south 600, west 500
+                                            ps, north 4 ns (unchanged)
+SLVT share                                  25% of cells at most
+static IR drop                              2.5% per rail
+macro power                                 1.667 mW a 256x64 and
+                                            2.778 mW a 256x128 macro
+die area                                    46,300 and 41,400 um2 at most
+throughput in cycles                        as in 1.0
+==========================================  ===============================
+
+The port budgets stay in picoseconds because they are the neighbours' logic
+and the wires across the core, which do not get faster with our clock. The
+block's own share of a port path therefore shrinks by the whole 111 ps:
+
+=========  ======  ================  ================
+interface  budget  inside, 1,111 ps  inside, 1,000 ps
+=========  ======  ================  ================
+fetch      400     676               565
+back end   600     476               365
+L2         500     576               465
+ring, scan 4,000   5,965 (10 ns)     5,965 (10 ns)
+=========  ======  ================  ================
+
+The inside share is the period less the setup uncertainty and the budget. The
+back end's inputs are the tightest, so the redirect and training registers
+must stay compact at the south edge with their enable trees beside them.
+
+Budgets at 1,000 ps
+~~~~~~~~~~~~~~~~~~~
+
+The P2 loop keeps every item of the Timing section, and only the period
+shrinks:
+
+=========================================================  =====
+item                                                       ps
+=========================================================  =====
+period 1,000 less setup uncertainty 35                     965
+SRAM clock to output, 218 with 10% derate                  240
+tag compare and counter select                             180
+first taken select over four ways                          140
+wire from the channels to the middle                       70
+next-address mux with its select fanout                    120
+wire back to the address flops and prediction register     40
+flop setup, clock skew, 5% derate on the logic             100
+total                                                      890
+margin                                                     75
+=========================================================  =====
+
+The late select of the next counter row (about 770 ps) keeps 195 ps. P1
+keeps about 610 ps for the flops, the hash and the fanout once the hold
+buffers on the macro inputs (up to 230 ps), the wire and the macros' setup are
+taken off. The macro figures remain estimates because of the typical-only
+model, and the 10% derate on the macros stays.
+
+What the grade keeps
+~~~~~~~~~~~~~~~~~~~~
+
+The chip's floorplan holds the block's abstract, so each outline keeps from
+its 1.1 layout:
+
+* the die (the Floorplan section's boxes),
+* every signal pin on all four edges, at the same place and on the same layer,
+* the M9 straps, which are the block's supply pins (net, width, position and
+  span), and with them the feed points of the Power grid section's bump plan,
+* the starting utilization of 50% (base) and 56% (strip) within the floorplan
+  check's half point, so the scan-inserted netlist may grow by only about
+  250 um2 in the base and 190 um2 in the strip.
+
+Everything else inside the outline may change: synthesis settings, placement,
+Vt choice (an SLVT swap keeps the footprint and costs no utilization), the
+clock tree, M8 and the via stacks below M9, and repair after placement. The
+macros could move only where the kept M9 pairs still feed every channel and
+gap that holds cells. The grade keeps them where they are.
+
+The macro power scales with the clock to 8 x 1.667 + 8 x 2.778 = 35.6 mW, and
+dynamic power grows by about 11%. The strip's worst rail (2.03% at 0.9 GHz)
+sits at a macro's via stack, which is where the grid would be strengthened,
+below M9, if the drop came near the limit.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+The grade is a new implementation of the patched RTL, not an ECO. ``make
+final LEVEL=1ghz OUTLINE=base`` (or ``strip``) synthesizes the patched copy in
+``build/eco1/src`` with the grade's functional constraints, and runs the 1.0
+flow from floorplan to GDS in ``build/1ghz-OUTLINE`` with the constraints of
+``constraints/1ghz``. Those are 1.1's with the period and every
+``set_max_delay`` at 1,000 ps. The 1.0 and 1.1 layouts rebuild byte for byte,
+which ``make layouts-as-before`` checks against the recorded content of their
+DEFs and netlists.
+
+The floorplan, pin and grid scripts compute the die, the pins and the M9
+pairs from the core box and the macro placement, which the grade keeps, so
+they come out as in 1.1. The grade's own check compares the die, the pins of
+all four edges and the M9 straps of each grade layout with the 1.1 layout of
+its outline (``make grade-kept-abstract``). The shift constraints keep the
+resets asynchronous with the 1,000 ps bound, because the ring reset also
+reaches the core domain's synchronizer of the ring reset, a crossing that
+keeps its bound in every mode (design review R21).
+
+The grade's sign-off configuration is ``signoff/trumpeter_bpu-1ghz.toml`` (run
+names ``trumpeter_bpu-1ghz-base`` and ``trumpeter_bpu-1ghz-strip``), with its
+own design file ``grade/design-1ghz.json`` that names the patched sources and
+gives ``clk`` at 1.0 ns. It includes the grade's outline limits and the
+outline's feed points, and compares equivalence with the patched RTL and its
+netlist. The own checks of the Sign-off section run on each grade layout,
+with the reset simulation on the patched RTL, the kept-abstract check against
+1.1 and the kept edges between the two grade outlines.
