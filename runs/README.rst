@@ -33,13 +33,19 @@ Records:
 - ``eco1.rst``: late change 1 as an ECO on both routed 1.0 layouts, the patch,
   its first routing and the sign-off runs that changed the ECO script
 - ``release_1.1.rst``: the release run of release 1.1, all four runs
+- ``grade_1ghz.rst``: the 1.0 GHz grade, the 1.1 layouts timed at 1,000 ps,
+  the implementation runs and the sign-off of both grade outlines
 
 ``signoff.csv`` holds the figures of the last full sign-off run of each
-outline and of each outline's ECO (``trumpeter_bpu-eco1-base`` and
-``-strip``), written by the sign-off command's ``--record``. Runs named
+outline, of each outline's ECO (``trumpeter_bpu-eco1-base`` and ``-strip``)
+and of each grade layout (``trumpeter_bpu-1ghz-base`` and ``-strip``), written by the sign-off command's ``--record``. Runs named
 ``*-signoff`` are the layout that run judged; its own figures are in the row
 ``signoff-base`` (run 6) and ``signoff-base-7`` (run 7, which passed), from
 the sign-off command's timing at SS (setup) and FF (hold). Rows ``signoff-base-0612333`` and
 ``signoff-strip-0612333`` are the sign-off runs that passed both outlines.
 Rows ``eco1-*-trial`` are the first ECO sign-offs, which failed (``eco1.rst``),
-and ``signoff-eco1-*-ce75263`` the ECO sign-offs that passed.
+and ``signoff-eco1-*-ce75263`` the ECO sign-offs that passed. Rows
+``gradeN-*`` are the grade's implementation runs (the router's final
+reports), ``try-1ghz-*`` its first sign-offs (the base missed only its
+record, the strip failed on the scan enable's slew) and
+``signoff-1ghz-*-f819211`` the grade sign-offs that passed.

@@ -45,3 +45,11 @@ signoff-eco1-base-ce75263,sign-off,110.8,0.0,9.7,,0,6399.4,38797
 signoff-eco1-strip-ce75263,sign-off,132.4,0.0,9.2,,0,6395.0,39010
 release-eco1-base-3a812e4,sign-off,110.8,0.0,9.7,,0,6399.4,38797
 release-eco1-strip-3a812e4,sign-off,132.4,0.0,9.2,,0,6395.0,39010
+grade1-base,final,96.2,0.0,10.1,0,0,,37871
+grade1-strip,final,54.7,0.0,10.1,0,0,,39032
+grade2-base-hold20,final,63.6,0.0,20.1,0,0,,39423
+grade2-strip-hold20,final,60.7,0.0,20.1,0,0,,40320
+try-1ghz-base,sign-off,101.4,0.0,9.6,,0,6327.8,37871
+try-1ghz-strip,sign-off,52.0,0.0,9.7,,0,6432.5,39032
+signoff-1ghz-base-f819211,sign-off,101.4,0.0,9.6,,0,6327.8,37871
+signoff-1ghz-strip-f819211,sign-off,52.0,0.0,9.7,,0,6432.6,39033
