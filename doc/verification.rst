@@ -799,3 +799,36 @@ counted from a ``ring_clk`` edge could fall exactly on a rising edge of
 failed the run (port open during core reset). Such a time is now moved a
 fifth of a period later. The release 1.0 bench has the same race, which its
 seeds happen not to hit.
+
+Release 1.2: the 1.0 GHz grade
+------------------------------
+
+Release 1.2 has the function of release 1.1, and its sign-off runs the 1.1
+bench unchanged on the patched copy. The grade's design file gives ``clk`` at
+1.0 ns, so every run gets ``+period_ns=1.0``, while ``ring_clk`` stays at 10
+ns. The throughput figures count cycles and come out as at 1.111 ns (hit 1,
+taken 2, probe 1, resume 4, 97% at 72 training records per 100 blocks). The
+workload takes 40,139 cycles against 40,053, because the handshakes with the
+ring take more core cycles at the faster clock. The four-state reset
+simulation runs on the patched RTL (``make grade-reset-check``) and fails on
+the same unreset queue valid as in 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - sign-off run
+     - result
+   * - ``trumpeter_bpu-1ghz-base`` and ``-strip`` (``make grade-signoff``,
+       commit f819211)
+     - bench 16 of 16 items, all 12 runs ``BENCH PASS`` at 1.0 ns; gate
+       simulation of the synthesized and the final netlist passes every run
+       from four start states; lines 734 of 734 and branches 316 of 316;
+       mutants 29 of 30 over all modules and 18 of 20 in control logic,
+       survivors 7, 101 and 103
+
+Mutant 16 holds the first stage of the core domain's synchronizer of the
+ring reset (``u_config_sync.u_ring_reset_sync.stage1``) at 0. At 1.111 ns the
+bench misses it. At 1.0 ns ``handshake_resets`` catches it, because its
+resets, timed from ``ring_clk`` edges, land on other core cycles. We did not
+trace the cycle in which it shows, and the bench was not changed for it.
