@@ -27,7 +27,7 @@ short cone, so no path runs from an input port to an output port.
      - ``clk``
      - in
      - 1
-     - core clock, 1.111 ns
+     - core clock, 1.111 ns (release 1.2: 1.0 ns)
    * - north
      - ``rst_n``
      - in
@@ -728,3 +728,10 @@ lookup off (see `L2 BTB`_). Its reset value is 0, so ``CONTROL`` still resets
 to 0x03 and a write made to the release 1.0 map, with bits 7:2 zero, leaves
 the L2 lookup on. Everything else at the ports and in the registers is as in
 release 1.0.
+
+Release 1.2
+-----------
+
+Release 1.2 runs ``clk`` at 1.0 ns. Its ports, registers and behaviour are
+those of release 1.1, every latency is counted in the same ``clk`` cycles,
+and the port budgets in picoseconds are unchanged.

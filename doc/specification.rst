@@ -29,7 +29,8 @@ limits             ``signoff/trumpeter_bpu.limits.toml``
 outlines           ``base`` and ``strip``, the variable ``outline`` of the
                    configuration (runs ``trumpeter_bpu-base`` and
                    ``trumpeter_bpu-strip``)
-clocks             ``clk`` (core, 1.111 ns) and ``ring_clk`` (ring, 10 ns,
+clocks             ``clk`` (core, 1.111 ns, 1.0 ns in the 1.0 GHz grade)
+                   and ``ring_clk`` (ring, 10 ns,
                    asynchronous to ``clk``), SDC names equal to the ports
 resets             ``rst_n`` (core domain), ``ring_rst_n`` (ring domain),
                    both active low
