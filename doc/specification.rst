@@ -668,14 +668,14 @@ The port budgets stay in picoseconds because they are the neighbours' logic
 and the wires across the core, which do not get faster with our clock. The
 block's own share of a port path therefore shrinks by the whole 111 ps:
 
-=========  ======  ================  ================
-interface  budget  inside, 1,111 ps  inside, 1,000 ps
-=========  ======  ================  ================
-fetch      400     676               565
-back end   600     476               365
-L2         500     576               465
-ring, scan 4,000   5,965 (10 ns)     5,965 (10 ns)
-=========  ======  ================  ================
+==========  ======  ================  ================
+interface   budget  inside, 1,111 ps  inside, 1,000 ps
+==========  ======  ================  ================
+fetch       400     676               565
+back end    600     476               365
+L2          500     576               465
+ring, scan  4,000   5,965 (10 ns)     5,965 (10 ns)
+==========  ======  ================  ================
 
 The inside share is the period less the setup uncertainty and the budget. The
 back end's inputs are the tightest, so the redirect and training registers
