@@ -33,6 +33,7 @@ Records:
 - ``eco1.rst``: late change 1 as an ECO on both routed 1.0 layouts, the patch,
   its first routing and the sign-off runs that changed the ECO script
 - ``release_1.1.rst``: the release run of release 1.1, all four runs
+- ``release_1.2.rst``: the release run of release 1.2, all six runs
 - ``grade_1ghz.rst``: the 1.0 GHz grade, the 1.1 layouts timed at 1,000 ps,
   the implementation runs and the sign-off of both grade outlines
 
@@ -48,4 +49,5 @@ and ``signoff-eco1-*-ce75263`` the ECO sign-offs that passed. Rows
 ``gradeN-*`` are the grade's implementation runs (the router's final
 reports), ``try-1ghz-*`` its first sign-offs (the base missed only its
 record, the strip failed on the scan enable's slew) and
-``signoff-1ghz-*-f819211`` the grade sign-offs that passed.
+``signoff-1ghz-*-f819211`` the grade sign-offs that passed, and
+``release-1ghz-*-3a763d2`` those of the release run.

@@ -69,8 +69,9 @@ fit. ``constraints/1ghz/shift.sdc`` says so.
 Synthesis and floorplan
 -----------------------
 
-Synthesis of the patched RTL with the grade's constraints gave 25,121 cells,
-527 fewer than at 1,111 ps, and a scan-inserted area of 5,313.4 um2. The
+Synthesis of the patched RTL with the grade's constraints gave 25,121 cells
+by its own report (25,105 by the sign-off's count), 527 fewer than at
+1,111 ps, and a scan-inserted area of 5,313.4 um2. The
 floorplans of the kept die start at 49.92% (base) and 56.00% (strip), inside
 the floorplan check's half point (R22). So the grade needs no synthesis
 setting of its own, and the macros, pins and M9 pairs that the floorplan and

@@ -53,3 +53,5 @@ try-1ghz-base,sign-off,101.4,0.0,9.6,,0,6327.8,37871
 try-1ghz-strip,sign-off,52.0,0.0,9.7,,0,6432.5,39032
 signoff-1ghz-base-f819211,sign-off,101.4,0.0,9.6,,0,6327.8,37871
 signoff-1ghz-strip-f819211,sign-off,52.0,0.0,9.7,,0,6432.6,39033
+release-1ghz-base-3a763d2,sign-off,101.4,0.0,9.6,,0,6327.8,37871
+release-1ghz-strip-3a763d2,sign-off,52.0,0.0,9.7,,0,6432.6,39033
