@@ -80,3 +80,8 @@ figures agree with those of commits ce75263 and 3a812e4, and the grade's
 with those of commit f819211. One figure of the README differed and was
 corrected: it gave the grade's synthesized cells as 25,121, the synthesis
 report's count, where the sign-off counts 25,105.
+
+The grade layouts of this run have the same DEFs as those in the working
+folder from which ``doc/layout_1ghz_base.png`` and
+``doc/layout_1ghz_strip.png`` were drawn. The commits after 3a763d2 change
+only documents, pictures and run records.
