@@ -2,12 +2,14 @@
 #
 #   make place OUTLINE=base|strip    the flow through detailed placement
 #   make cts route eco final         clock tree, routing, the ECO round and the GDS
-#   make signoff [OUTLINE=...]       every level (1.0, 1.1, 1.2) of both outlines from a clean
-#                                    checkout, the sign-off command and the layout's own checks
+#   make signoff [OUTLINE=...]       every level (1.0, 1.1, 1.2, 1.3) of both outlines from a
+#                                    clean checkout, the sign-off command and the layout's own checks
 #   make eco-final OUTLINE=...       late change 1 on the outline's routed layout
 #   make eco-signoff OUTLINE=...     its sign-off and own checks
 #   make final LEVEL=1ghz OUTLINE=.. the 1.0 GHz grade (release 1.2), a new implementation
 #   make grade-signoff OUTLINE=...   its sign-off and own checks
+#   make final LEVEL=spares OUTLINE= the grade with spare cells (release 1.3, the tapeout database)
+#   make spares-signoff OUTLINE=...  its sign-off and own checks
 #   make scan-check                  scan shift simulation of the final netlist
 #   make targets-final               floorplan, scan and layer targets of the routed layout
 #   make test                        what CI runs: sign-off's function checks, the flow and its checks
@@ -15,10 +17,10 @@
 #   make reset-check                 the four-state reset simulation and its deliberate fault
 #   make kept-pins                   pins of the two outlines compared
 #   make picture OUTLINE=base|strip  a PNG of the routed layout (LEVEL=eco1: of its ECO,
-#                                    LEVEL=1ghz: of the grade)
-#   make views [OUTLINE=base|strip]  hand-off views, of both grade layouts (release 1.2) by
-#                                    default; VIEW_LEVEL=eco1 gives release 1.1's, and LEVEL=
-#                                    with OUTLINE a 1.0 layout's
+#                                    LEVEL=1ghz: of the grade, LEVEL=spares: of release 1.3)
+#   make views [OUTLINE=base|strip]  hand-off views, of both 1.3 layouts by default;
+#                                    VIEW_LEVEL=1ghz gives release 1.2's, VIEW_LEVEL=eco1 1.1's,
+#                                    and LEVEL= with OUTLINE a 1.0 layout's
 #   make views-case                  the views read-back check on a broken copy
 #
 # FTQ_DEPTH=N synthesizes another queue depth than the RTL's default.
@@ -42,13 +44,21 @@ FINAL_DIR := $(BUILD)/$(if $(LEVEL),$(LEVEL)-)$(OUTLINE)
 # The 1.0 GHz grade (LEVEL=1ghz) is a new implementation of the patched RTL
 # of late change 1 with the same flow, from its own constraints folder. Its
 # synthesis, stages and final layout have folders of their own.
-GRADES := 1ghz
+# Release 1.3 (LEVEL=spares) is the grade's netlist and constraints with spare
+# cells added at placement: it shares the grade's synthesis.
+GRADES := 1ghz spares
+GRADE_OF_spares := 1ghz
 ifneq ($(filter $(LEVEL),$(GRADES)),)
 RTL_FILES := $(addprefix $(BUILD)/eco1/src/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 RTL_SOURCE := $(BUILD)/eco1/src/applied.sha
-CONSTRAINTS := constraints/$(LEVEL)
+CONSTRAINTS := constraints/$(or $(GRADE_OF_$(LEVEL)),$(LEVEL))
 export GRADE_SETTINGS := flow/grade/$(LEVEL).tcl
-SYNTH_DIR := $(BUILD)/$(LEVEL)/synth
+SYNTH_DIR := $(BUILD)/$(or $(GRADE_OF_$(LEVEL)),$(LEVEL))/synth
+# The settings file of release 1.3 reads the grade's, and names the spare stage
+ifeq ($(LEVEL),spares)
+GRADE_SETTINGS_READ := flow/grade/1ghz.tcl
+SPARE_STAGE := flow/spares.tcl
+endif
 LAYOUT_DIR := $(BUILD)/$(LEVEL)-$(OUTLINE)
 else
 RTL_SOURCE :=
@@ -95,7 +105,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(SYNTHESIZE) $(DESIGN) $(SYNTH_DIR) $(FTQ_DEPTH) > $(SYNTH_DIR)/synth.log 2>&1
 
 # Layout stages, one folder for each outline
-LAYOUT_COMMON := flow/setup.tcl $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc tools/tools.mk $(LAYOUT_SETTINGS) $(GRADE_SETTINGS)
+LAYOUT_COMMON := flow/setup.tcl $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc tools/tools.mk $(LAYOUT_SETTINGS) $(GRADE_SETTINGS) $(GRADE_SETTINGS_READ)
 
 $(LAYOUT_DIR)/floorplan.sha: $(NETLIST) FORCE
 	$(call inputs,$(NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl,OUTLINE=$(OUTLINE))
@@ -112,7 +122,7 @@ $(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/pdn.sha
 	  $(LAYOUT) flow/pdn.tcl > $(LAYOUT_DIR)/pdn.log 2>&1
 
 $(LAYOUT_DIR)/placed.sha: $(LAYOUT_DIR)/pdn.odb FORCE
-	$(call inputs,$(LAYOUT_DIR)/pdn.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan.tcl,)
+	$(call inputs,$(LAYOUT_DIR)/pdn.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan.tcl $(SPARE_STAGE),)
 
 $(LAYOUT_DIR)/placed.odb: $(LAYOUT_DIR)/placed.sha
 	START=$(LAYOUT_DIR)/pdn.odb SDC=$(CONSTRAINTS)/func.sdc RESULTS=$(LAYOUT_DIR) \
@@ -157,15 +167,22 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
 
 # Sign-off of one outline, then the layout's own checks; every part runs, and
 # the target fails if any part does. Without OUTLINE on the command line,
-# every level: the six layouts are built (two at a time), the 1.0 and 1.1
-# layouts are compared with their releases, and the six sign-off runs (1.0,
-# 1.1 and 1.2 in both outlines) go SIGNOFF_JOBS at a time, each with its own
-# checks. Each run records its figures in runs/signoff.csv.
+# every level: the eight layouts are built (two at a time), the 1.0, 1.1, 1.2
+# and 1.3 layouts are compared with the layout record, and the eight sign-off
+# runs (1.0, 1.1, 1.2 and 1.3 in both outlines) go SIGNOFF_JOBS at a time,
+# each with its own checks. Each run records its figures in runs/signoff.csv.
 OUTLINES := base strip
 SIGNOFF_OUT = $(BUILD)/signoff/full-$(OUTLINE)
 SIGNOFF_JOBS ?= 2
-SIGNOFF_RUNS := $(foreach outline,$(OUTLINES),signoff-run-$(outline) eco-signoff-run-$(outline) grade-signoff-run-$(outline))
+SIGNOFF_RUNS := $(foreach outline,$(OUTLINES),signoff-run-$(outline) eco-signoff-run-$(outline) \
+  grade-signoff-run-$(outline) spares-signoff-run-$(outline))
 LAYOUT_RUNS := $(foreach outline,$(OUTLINES),layouts-$(outline))
+
+# A sign-off run reads runs/signoff.csv at its start and writes it whole at
+# its end, so two runs side by side could lose each other's rows. The runs
+# therefore take turns on one lock, while the layouts' own checks of one run
+# go on beside the next run.
+SIGNOFF_RUN = flock $(BUILD)/signoff.lock signoff run
 .PHONY: layouts $(LAYOUT_RUNS) $(SIGNOFF_RUNS) layouts-as-before layouts-as-before-case layout-hashes
 ifeq ($(origin OUTLINE),file)
 signoff:
@@ -175,19 +192,21 @@ signoff:
 	$(MAKE) --no-print-directory -k -Orecurse -j $(SIGNOFF_JOBS) $(SIGNOFF_RUNS) || status=1; \
 	$(MAKE) --no-print-directory eco-kept-pins || status=1; \
 	$(MAKE) --no-print-directory grade-kept-pins || status=1; \
+	$(MAKE) --no-print-directory spares-kept-pins || status=1; \
+	$(MAKE) --no-print-directory signoff-records || status=1; \
 	exit $$status
 else
 signoff: final
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -D outline=$(OUTLINE) --record --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF_RUN) signoff/$(DESIGN).toml -D outline=$(OUTLINE) --record --out $(SIGNOFF_OUT) || status=1; \
 	for check in targets-final targets-final-case targets-case scan-check kept-pins views views-case; do \
 	  $(MAKE) --no-print-directory $$check OUTLINE=$(OUTLINE) || status=1; \
 	done; \
 	exit $$status
 endif
 
-# The six layouts: synthesis of each level first, then each outline's chain
-# of levels, the two outlines side by side
+# The eight layouts: synthesis of each level first, then each outline's chain
+# of levels, the two outlines side by side (1.3 shares the grade's synthesis)
 layouts:
 	$(MAKE) --no-print-directory synth LEVEL=
 	$(MAKE) --no-print-directory eco-synth LEVEL=
@@ -198,6 +217,7 @@ $(LAYOUT_RUNS): layouts-%:
 	$(MAKE) --no-print-directory final OUTLINE=$* LEVEL=
 	$(MAKE) --no-print-directory eco-final OUTLINE=$* LEVEL=
 	$(MAKE) --no-print-directory final OUTLINE=$* LEVEL=$(GRADE)
+	$(MAKE) --no-print-directory final OUTLINE=$* LEVEL=$(SPARES)
 
 $(filter signoff-run-%,$(SIGNOFF_RUNS)): signoff-run-%:
 	$(MAKE) --no-print-directory signoff OUTLINE=$* LEVEL=
@@ -208,27 +228,42 @@ $(filter eco-signoff-run-%,$(SIGNOFF_RUNS)): eco-signoff-run-%:
 $(filter grade-signoff-run-%,$(SIGNOFF_RUNS)): grade-signoff-run-%:
 	$(MAKE) --no-print-directory grade-signoff OUTLINE=$* LEVEL=
 
-# The 1.0 and 1.1 layouts as released: the DEF and netlist of each must have
-# the content that runs/layouts.sha256 records (written by make layout-hashes
-# from the release's layouts). The GDS is merged from the DEF. The comparison
-# must fail on a netlist with one line added.
+$(filter spares-signoff-run-%,$(SIGNOFF_RUNS)): spares-signoff-run-%:
+	$(MAKE) --no-print-directory spares-signoff OUTLINE=$* LEVEL=
+
+# Every run of make signoff has its rows in runs/signoff.csv
+SIGNOFF_NAMES := $(foreach outline,$(OUTLINES),$(DESIGN)-$(outline) $(DESIGN)-eco1-$(outline) \
+  $(DESIGN)-1ghz-$(outline) $(DESIGN)-spares-$(outline))
+.PHONY: signoff-records
+signoff-records:
+	@for name in $(SIGNOFF_NAMES); do \
+	  grep -q "^$$name," runs/signoff.csv || { echo "runs/signoff.csv has no row of $$name"; exit 1; }; \
+	done
+	@echo "runs/signoff.csv holds the rows of $(words $(SIGNOFF_NAMES)) runs"
+
+# The layouts as released: the DEF and netlist of each must have the content
+# that runs/layouts.sha256 records (written by make layout-hashes from the
+# release's layouts). The GDS is merged from the DEF. The comparison must fail
+# on a 1.3 netlist with one line added.
 LAYOUT_HASHES := runs/layouts.sha256
-RELEASED_LAYOUTS := $(foreach level,base strip eco1-base eco1-strip,$(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.v)
+RECORDED_LEVELS := base strip eco1-base eco1-strip 1ghz-base 1ghz-strip spares-base spares-strip
+RELEASED_LAYOUTS := $(foreach level,$(RECORDED_LEVELS),$(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.v)
 layouts-as-before:
 	grep -v '^#' $(LAYOUT_HASHES) | sed 's#  build/#  $(BUILD)/#' | sha256sum --check --strict -
-	@echo "the 1.0 and 1.1 layouts are those of their releases"
+	@echo "the layouts are those of the layout record"
 
 layouts-as-before-case:
 	mkdir -p $(BUILD)/as_before_case
-	{ cat $(BUILD)/base/final.v; echo '// one line more'; } > $(BUILD)/as_before_case/final.v
-	grep '  build/base/final.v$$' $(LAYOUT_HASHES) | sed 's#  build/base/#  $(BUILD)/as_before_case/#' > $(BUILD)/as_before_case/list.sha256
+	{ cat $(BUILD)/spares-base/final.v; echo '// one line more'; } > $(BUILD)/as_before_case/final.v
+	grep '  build/spares-base/final.v$$' $(LAYOUT_HASHES) | sed 's#  build/spares-base/#  $(BUILD)/as_before_case/#' > $(BUILD)/as_before_case/list.sha256
+	test -s $(BUILD)/as_before_case/list.sha256
 	! sha256sum --check --strict $(BUILD)/as_before_case/list.sha256 > $(BUILD)/as_before_case/check.log 2>&1
 	grep -q 'final.v: FAILED' $(BUILD)/as_before_case/check.log
 	@echo "the comparison finds the changed netlist"
 
 layout-hashes:
-	{ echo "# Generated by make layout-hashes: content of the 1.0 and 1.1 layouts as released,"; \
-	  echo "# which make layouts-as-before compares"; \
+	{ echo "# Generated by make layout-hashes: content of the released layouts (1.0, 1.1, 1.2,"; \
+	  echo "# and 1.3, the tapeout database), which make layouts-as-before compares"; \
 	  sha256sum $(RELEASED_LAYOUTS) | sed 's#  $(BUILD)/#  build/#'; } > $(LAYOUT_HASHES)
 
 # Supply feed points of the outline's own straps, into its sign-off power
@@ -243,11 +278,12 @@ signoff-quick: final
 	  --out $(BUILD)/signoff/quick$(if $(filter-out base,$(OUTLINE)),-$(OUTLINE))
 
 # What CI runs on every landing: the function checks of 1.0, the ECO's
-# four-state run and early run, and the grade's lock and design checks and
-# early run. The bench, coverage and mutants of the patched copy (make
-# eco-bench) only repeat checks on locked, unchanged sources, and run in the
-# sign-off runs of 1.1 and 1.2 that make signoff makes.
-test: bench reset-check ci eco-four-state eco-early grade-bench grade-early
+# four-state run and early run, the grade's and 1.3's lock and design checks,
+# and the early run of 1.3 (the grade's flow with the spare stage). The
+# bench, coverage and mutants of the patched copy (make eco-bench) only repeat
+# checks on locked, unchanged sources, and run in the sign-off runs of 1.1,
+# 1.2 and 1.3 that make signoff makes.
+test: bench reset-check ci eco-four-state eco-early grade-bench spares-bench spares-early
 
 # The testbench and its mutants, by the sign-off command's function checks
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
@@ -349,9 +385,12 @@ kept-pins:
 # Picture of the routed layout. It reads the DEF that make final leaves and
 # stops if it is missing, so this target never rebuilds the layout. LEVEL=eco1
 # marks the cells that the ECO added to the 1.0 layout (fill left out),
-# LEVEL=1ghz the SLVT cells.
+# LEVEL=1ghz the SLVT cells, LEVEL=spares the SLVT and spare cells (the list
+# that make spares-census writes).
 PICTURE_MARKS_eco1 = MARK_CELLS=$(FINAL_DIR)/eco_cells.tsv MARK_LABEL="ECO cells" PICTURE_TITLE="$(DESIGN) release 1.1"
 PICTURE_MARKS_1ghz = MARK_SLVT=1 PICTURE_TITLE="$(DESIGN) release 1.2 (1.0 GHz)"
+PICTURE_MARKS_spares = MARK_SLVT=1 MARK_CELLS=$(FINAL_DIR)/spares.tsv MARK_LABEL="spare cells" \
+  PICTURE_TITLE="$(DESIGN) release 1.3 (1.0 GHz, spares)"
 picture:
 	@test -s $(FINAL_DIR)/final.def || { echo "$(FINAL_DIR)/final.def is missing: build the layout first"; exit 1; }
 	$(if $(filter eco1,$(LEVEL)),python3 flow/eco_cells.py $(BUILD)/$(OUTLINE)/final.def $(FINAL_DIR)/final.def \
@@ -379,7 +418,7 @@ VIEW_CHECK = LAYOUT_DEF=$(FINAL_DIR)/final.def openroad -no_splash -threads 1 -e
 
 .PHONY: views-all views-case
 
-# Without OUTLINE on the command line, both outlines of release 1.2
+# Without OUTLINE on the command line, both outlines of release 1.3
 ifeq ($(origin OUTLINE),file)
 views: views-all
 else
@@ -389,7 +428,7 @@ views: $(VIEW_FILES)
 	grep '^views: .* read back' $(VIEWS_DIR)/check.log
 endif
 
-VIEW_LEVEL ?= 1ghz
+VIEW_LEVEL ?= spares
 views-all:
 	for outline in $(VIEW_OUTLINES); do $(MAKE) --no-print-directory views OUTLINE=$$outline LEVEL=$(VIEW_LEVEL) || exit 1; done
 
@@ -443,3 +482,6 @@ include eco/eco1.mk
 
 # Release 1.2, the 1.0 GHz speed grade
 include grade/1ghz.mk
+
+# Release 1.3, the tapeout database with spare cells
+include grade/spares.mk

@@ -80,7 +80,7 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def flow/gds.py
 .PHONY: eco-signoff eco-kept-pins eco-except
 eco-signoff: eco-final
 	status=0; \
-	signoff run signoff/$(DESIGN)-$(ECO).toml -D outline=$(OUTLINE) --record --out $(BUILD)/signoff/full-$(ECO)-$(OUTLINE) || status=1; \
+	$(SIGNOFF_RUN) signoff/$(DESIGN)-$(ECO).toml -D outline=$(OUTLINE) --record --out $(BUILD)/signoff/full-$(ECO)-$(OUTLINE) || status=1; \
 	cmp $(ECO_LAYOUT)/frozen_except.toml signoff/$(DESIGN)-$(ECO)-$(OUTLINE).except.toml \
 	  || { echo "signoff/$(DESIGN)-$(ECO)-$(OUTLINE).except.toml differs from the ECO's list: run make eco-except"; status=1; }; \
 	for check in targets-final targets-final-case scan-check views views-case; do \

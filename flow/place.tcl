@@ -35,6 +35,13 @@ puts "place: [llength $scan_flops] scan flops"
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -timing_driven -density 0.60
 
+# Spare cells, where the level's settings name a spare stage: its flops join
+# the scan flops that the chains take
+if {$spare_stage ne ""} {
+  source $spare_stage
+  lappend scan_flops {*}$spare_flops
+}
+
 # Scan chains
 # Chains are stitched by location: the core domain's flops in 19 stripes of
 # equal count from west to east, the ring domain's in chain 19. Each stripe

@@ -98,6 +98,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* SDFL* ICG*}
 # speed grade's settings file (GRADE_SETTINGS) may turn on
 set routed_case_repair 0
 
+# The spare cell stage of placement (flow/spares.tcl), which a level's
+# settings file may name
+set spare_stage ""
+
 # Settings that belong to one layout tool are kept with the tools
 if {[info exists ::env(LAYOUT_SETTINGS)]} {
   source $::env(LAYOUT_SETTINGS)

@@ -17,7 +17,7 @@ grade-final:
 # Sign-off of the grade in one outline, with the layout's own checks
 grade-signoff: grade-final
 	status=0; \
-	signoff run $(GRADE_CONFIG) -D outline=$(OUTLINE) --record --out $(BUILD)/signoff/full-$(GRADE)-$(OUTLINE) || status=1; \
+	$(SIGNOFF_RUN) $(GRADE_CONFIG) -D outline=$(OUTLINE) --record --out $(BUILD)/signoff/full-$(GRADE)-$(OUTLINE) || status=1; \
 	for check in targets-final targets-final-case scan-check views views-case; do \
 	  $(MAKE) --no-print-directory $$check OUTLINE=$(OUTLINE) LEVEL=$(GRADE) || status=1; \
 	done; \

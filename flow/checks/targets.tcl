@@ -27,11 +27,14 @@ set core_height [um [$core dy]]
 
 # Outline and utilization
 # Cells added by placement (repair buffers) may raise the starting figure by a
-# few points, never lower it. Fill and decap cells are not counted.
+# few points, never lower it. Fill and decap cells are not counted, and spare
+# cells (spare_c*) are counted apart.
 set target [expr {$outline eq "strip" ? 0.56 : 0.50}]
 set aspect [expr {$outline eq "strip" ? 1.6 * 0.56 / 0.50 : 1.6}]
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
+set spares 0
 set cells 0
 set slvt_cells 0
 foreach inst [$block getInsts] {
@@ -39,6 +42,9 @@ foreach inst [$block getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match spare_c* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spares
   } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
     set cell_area [expr {$cell_area + $area}]
     incr cells
@@ -337,6 +343,10 @@ foreach net {VDD VSS} {
   }
 }
 
+if {$spares} {
+  puts [format "targets %s: %d spare cells, %.1f um2; utilization with them %.2f%%" $outline $spares $spare_area \
+    [expr {100 * ($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}]]
+}
 puts [format "targets %s: utilization %.2f%%, core %.2f x %.2f um, %d cells (%d SLVT), %d macros, %d routed nets, %d misses" \
   $outline [expr {100 * $utilization}] $core_width $core_height $cells $slvt_cells [llength $macros] $routed_nets $misses]
 exit [expr {$misses > 0}]

@@ -8,12 +8,13 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
-# SLVT twins for every third LVT logic cell that has one
+# SLVT twins for every third LVT logic cell that has one (spare cells,
+# which are dont_touch, left out)
 set count 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_L$} $name -> stem] || [string match SDFH* $name] ||
-      [string match DFF* $name] || [string match ICG* $name]} continue
+      [string match DFF* $name] || [string match ICG* $name] || [$inst isDoNotTouch]} continue
   set twin [$db findMaster ${stem}_ASAP7_75t_SL]
   if {$twin eq "NULL" || [incr count] % 3} continue
   $inst swapMaster $twin
