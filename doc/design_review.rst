@@ -9,7 +9,8 @@ and the ASAP7 kit before it was accepted, and the plan was then fixed as the
 table shows. R14 to R16 came from a later reading of the plan and were handled
 in the same way. R17 to R20 came from one reading of the plan's section on late
 change 1 (the L2 lookup switch), before that change was made, and R21 to R23
-from one reading of its section on the 1.0 GHz speed grade.
+from one reading of its section on the 1.0 GHz speed grade. R24 to R26 came
+from one reading of the plan's section on spare cells.
 
 The last column names the check that must cover each fix. A "bench run" is a
 run of the self-checking testbench, and its name here gives the run's subject.
@@ -249,3 +250,42 @@ run of the self-checking testbench, and its name here gives the run's subject.
        the straps as well as the pins.
      - ``make grade-kept-abstract`` on each grade layout against the 1.1
        layout of its outline
+   * - R24, the spares break the strip's routed utilization check
+     - The routed check fails above the goal plus three points, 59.00% in
+       the strip, and grade run 2 of 1.2 was dropped for exactly that
+       (59.28%). The 1.2 strip has 6,432.6 um2 of routed cells in a
+       39,582 um2 core with 16,854 um2 of macros (58.83%). About 100 um2 of
+       spares take it to about 59.08%, while the floorplan's half-point
+       window is met.
+     - high
+     - The routed check counts the spares apart, as it leaves fill and
+       decap out, and keeps its bound on the rest. The specification and the
+       spare census give both figures.
+     - ``make targets-final`` on both 1.3 layouts, and its broken case
+       ``make targets-final-case``
+   * - R25, no spare flop on the ring clock
+     - Late change 1 added five flops, two of them on ``ring_clk``, and
+       chain 19 went from 111 to 113 flops. The same change made metal-only
+       on 1.3 with spare flops on ``clk`` alone would need a clock change
+       and a restitch of the chains.
+     - high
+     - Three clusters beside ``bpu_ring_node`` and ``bpu_config_sync`` hold
+       their flop on ``ring_clk`` in chain 19. The census counts the spare
+       flops by clock domain.
+     - ``make spares-census`` (flops by clock domain), which must fail on a
+       broken copy with one ring flop left (``make spares-census-case``),
+       and ``make scan-check LEVEL=spares``, the scan shift simulation of
+       every chain, chain 19 included
+   * - R26, nothing ties a rebuilt 1.3 to the database that went to the
+       masks
+     - The layout record held 1.0 and 1.1 only. A tool update or an edit of
+       the spare script that moves one cell by a site would pass sign-off on
+       the rebuild, while a later metal-only change made on it no longer
+       fits the silicon.
+     - high
+     - ``runs/layouts.sha256`` records the DEF and netlist of 1.2 and 1.3 as
+       well. ``make signoff`` checks every rebuild against it (``make
+       layouts-as-before``), and ``make tapeout-database`` refuses a 1.3
+       rebuild that differs.
+     - ``make layouts-as-before``, and ``make layouts-as-before-case``,
+       which must fail on a 1.3 netlist with one line added

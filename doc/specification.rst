@@ -762,3 +762,271 @@ outline's feed points, and compares equivalence with the patched RTL and its
 netlist. The own checks of the Sign-off section run on each grade layout,
 with the reset simulation on the patched RTL, the kept-abstract check against
 1.1 and the kept edges between the two grade outlines.
+
+Spare cells
+-----------
+
+Release 1.2 holds no spare cell, so a logic change after the base layers are
+made would need new masks for every layer. Release 1.3 is the tapeout
+database, the one whose base layers go to the masks. It is the 1.2
+implementation of each outline with clusters of spare cells added at
+placement, so that a later change can be made in the metal and via layers
+alone. The function, the testbench and the limits are those of the 1.0 GHz
+grade, and each outline keeps the die, the signal pins of all four edges and
+the M9 straps of its 1.2 layout (``make spares-kept-abstract``).
+
+The cluster
+~~~~~~~~~~~
+
+Each cluster holds twelve LVT cells of the kit:
+
+============  ========================  =================  =========================
+role          cell                      inputs tied to     use
+============  ========================  =================  =========================
+flop          ``SDFHx1_ASAP7_75t_L``    D to the tie-low,  a register of its
+                                        SE on ``scan_en``  clock domain
+nand0, nand1  ``NAND2x1_ASAP7_75t_L``   tie-high           any function, with the
+                                                           NOR gates
+nor0, nor1    ``NOR2x1_ASAP7_75t_L``    tie-low            any function, with the
+                                                           NAND gates
+inv0, inv1    ``INVx1_ASAP7_75t_L``     tie-low            inversion, the select of
+                                                           a mux
+aoi           ``AO22x1_ASAP7_75t_L``    tie-high           a 2:1 mux, with one
+                                                           inverter
+xor           ``XOR2x1_ASAP7_75t_L``    tie-low            compares
+buf           ``BUFx4f_ASAP7_75t_L``    tie-low            a net of about a dozen
+                                                           loads, or a hold delay
+tie_low       ``TIELOx1_ASAP7_75t_L``                      drives ``spare_cNNN_low``
+tie_high      ``TIEHIx1_ASAP7_75t_L``                      drives ``spare_cNNN_high``
+============  ========================  =================  =========================
+
+The flop's SI and QN are in its domain's scan chain. The cells take 4.86 um
+of row, 1.312 um2 in all, and the stage places them in two rows of about 3 um
+beside the cluster's centre for detailed placement to legalize. Repair may
+size a spare flop up, because its QN drives the next flop's scan input, and
+in the base it did so for four of them (``SDFHx2_ASAP7_75t_L``). No spare is
+an SLVT cell, so the SLVT share can only fall.
+
+We chose the mix from the functions that the synthesized netlist of 1.2
+(25,105 cells) uses most:
+
+===========================================  =====  ============================
+function                                     cells  made from a cluster's
+===========================================  =====  ============================
+flop (each becomes a scan flop)              9,712  flop
+inverter                                     2,549  inverters
+AND-OR and OR-AND: OA332 2,519, AO32 1,822,  6,955  AO22 as a mux, or NAND and
+AO21 1,572, OAI22 524, AO221 518                    NOR gates
+XOR2 and XNOR2                               1,307  XOR, with an inverter for
+                                                    XNOR
+AND4                                         468    NAND and NOR gates
+NAND2 and NOR2                               513    NAND and NOR gates
+===========================================  =====  ============================
+
+NAND and NOR gates with inverters build any function that the complex gates
+give, and a NAND whose other input stays high, or a NOR whose other input
+stays low, is an inverter of the input that a fix moves. The AND-OR and
+OR-AND gates of the netlist mostly build muxes, which the AO22 gives with one
+inverter (A1 on data 0, A2 on the inverted select, B1 on data 1, B2 on the
+select). The XOR serves compares, and the buffer drives a wide net or delays
+a path that misses hold.
+
+The mix also covers what late change 1 needed: five flops (two of them on
+``ring_clk``), 45 logic cells and five hold buffers in the base (two in the
+strip). A change of that size draws on the clusters around its cells, with
+its gates from their NAND, NOR and AO22 cells, its registers from their flops
+and its hold buffers from their buffers.
+
+Count and placement
+~~~~~~~~~~~~~~~~~~~
+
+Every logic cell must have the centre of a cluster within 25 um, Manhattan
+distance, so that the wires of a fix stay short. A centre reaches a diamond
+of 2 x R x R, which is 1,250 um2 at R = 25 um, and the base's rows (about
+25,500 um2) would need only about 20 such diamonds if they tiled them. The
+rows are not open, though. Between the facing macros of each pair lies a channel 10.9 um
+wide and 42 um (L1) or 84 um (L2) long, and west of the macros runs a band
+8.6 um wide. A centre in such a channel reaches only the channel's width over
+about 2R of its length, and each channel needs centres of its own whatever
+logic it holds. The rows' shape therefore sets the count more than the
+logic's area does. For a cover of the rows at 25 um the plan estimated about
+73 clusters in the base and 66 in the strip.
+
+The spare stage (``flow/spares.tcl``, with the settings of
+``flow/grade/spares.tcl``) runs between global and detailed placement. It
+bins the logic in squares of 5.4 um (20 rows) and chooses centres until every
+bin that holds logic has a centre within 15 um of its middle. A cell lies at
+most 5.4 um from its bin's middle, so it is within 20.4 um of a centre, and
+the other 4.6 um of the reach are left to repair buffers and to the moves of
+legalization. A bin of rows that is still empty must have a centre within
+19 um (24.4 um for a cell), because repair, the clock tree and hold repair
+put buffers there later. A signal pin counts as a cell, since its port buffer
+is placed beside it after the stage, and a cell that global placement left
+over a macro counts at the nearest point of a row.
+
+Candidate centres lie on a grid of 2.16 um across and 5.4 um up, each moved
+by up to eight rows where that lets the cluster fit. A cluster must lie
+inside the rows, clear of the keep-out, 2.16 um off a macro's sides, where
+the hold buffers of the macro pins stand, and 0.54 um off its ends. The stage
+takes the candidate that reaches the most logic not yet reached, and repeats
+until all is reached, with no two centres closer than 5.4 um. If the spares
+would then be under 2% of the netlist's cell area, it adds clusters where the
+logic per cluster is highest. It stops with an error if the starting
+utilization with the spares leaves the floorplan's window.
+
+At the stage's 15 um a diamond is 450 um2, so its margins ask for more
+clusters than the plan's estimate, 101 in the base and 89 in the strip.
+About 40 of them in each outline stand in the channels and the narrow bands
+beside the macros, which hold a fifth of the base's rows and over a quarter
+of the strip's. Both counts exceed 2% of the netlist's 5,313 um2 (81 clusters), so
+the share added none. The figures below come from the 1.3 layouts (``make
+spares-census``):
+
+==============================================  ===================  ===================
+figure                                          base                 strip
+==============================================  ===================  ===================
+clusters (flop on ``ring_clk``)                 101 (3)              89 (3)
+spare cells                                     1,212                1,068
+spare area, share of the netlist's cell area    132.6 um2, 2.50%     116.8 um2, 2.20%
+starting utilization without and with spares    49.92%, 50.22%       56.00%, 56.30%
+routed utilization without and with spares      52.24%, 52.54%       58.74%, 59.03%
+spare flops on ``clk`` and ``ring_clk``         98, 3                86, 3
+farthest logic cell from a centre               21.9 um              19.2 um
+==============================================  ===================  ===================
+
+The farthest cell of the base is a buffer that repair added after the clock
+tree (``rebuffer5810``). It lies 21.9 um from its nearest centre, beyond the
+stage's 20.4 um and inside the margin kept for such buffers.
+
+Utilization
+~~~~~~~~~~~
+
+The floorplan check holds the starting utilization within half a point of
+50% (base) and 56% (strip). It counts the netlist's cells with every flop as
+the scan flop that replaces it, and the netlist of 1.2 starts at 49.92% and
+56.00%. The spares add about 0.30 points in each outline and stay inside the
+window.
+
+The routed check (``make targets-final``) allows at most three points over
+the goal, 53.00% in the base and 59.00% in the strip. It counts the spares
+apart, as it leaves out fill and decap, and keeps its bound on the rest. The
+routed 1.3 strip is at 58.74% without its spares and at 59.03% with them, so
+counted in, the spares alone would fail the check (design review R24). The
+check and the census print both figures.
+
+Spare flops
+~~~~~~~~~~~
+
+The spare flop is a scan flop like every other flop of the block. The stage
+connects its clock pin to the clock port's net before the tree is built, so
+the tree builder gives it a leaf of its domain's ungated tree. Its D is on
+the cluster's tie-low, and stitching puts it into its domain's chains by
+location, so the tester shifts through it and checks it like any other flop.
+The flops are not dont_touch, because the tree builder must connect their
+clock buffers.
+
+Most clusters hold a ``clk`` flop in chains 0 to 18. Three hold a
+``ring_clk`` flop in chain 19: the cluster nearest the centroid of
+``bpu_ring_node``'s cells, the one nearest ``bpu_config_sync``'s, and the
+next nearest to ``bpu_ring_node``. Late change 1 needed two ring-domain flops
+(the ``CONTROL`` bit and its held copy), and a core flop moved to
+``ring_clk`` would need a clock change and would put two clocks on one chain
+(design review R25). With the spares, the core chains of the 1.3 layouts
+hold 509 to 511 flops and chain 19 holds 116, within the limit of 600.
+
+Ties and names
+~~~~~~~~~~~~~~
+
+Each cluster's inputs stay on its own two tie cells, through the nets
+``spare_cNNN_low`` and ``spare_cNNN_high``, and no tie net runs between
+clusters. A fix that moves inputs off one cluster's tie net therefore leaves
+the other clusters as they are. The gates, the ties and the tie nets are
+dont_touch from insertion on, so no repair removes, resizes or buffers them
+or uses a spare for its own logic. The gates' outputs are left unconnected.
+
+A spare is named ``spare_cNNN_ROLE``, with the cluster's number and a role of
+the table above (``spare_c017_flop``, ``spare_c017_tie_low``). ``make
+spares-census`` writes the list of every spare, with its cell, cluster, clock
+domain and location, to ``build/spares-OUTLINE/spares.tsv``, where the owner
+of a fix finds the spares nearest the cells to be changed.
+
+Taking a spare
+~~~~~~~~~~~~~~
+
+A later change starts from a 1.3 rebuild whose DEF and netlist match the
+layout record, ``runs/layouts.sha256``. ``make tapeout-database`` rebuilds the
+outline and refuses a result that differs (design review R26), because masks
+for the metal layers fit only the database that the base layers came from.
+
+The fix moves an input of a spare gate from its tie net to the signal that it
+needs and connects the gate's output to its loads. Only metal and via layers
+change. Every cell keeps its place, master and orientation, and the unused
+spares and ties stay as they are. A spare flop is taken by moving D from the
+tie-low to its data net and connecting its new loads to QN, which stays on
+the chain. QN is inverted, as on every flop of the block, so the fix inverts
+D or the loads' side with a spare inverter. Clock, scan enable and chain stay,
+so the chains keep their order and length and the tester's patterns keep
+their shift sequence. Their expected capture values follow the new logic, as
+after any change. The change is signed off with the frozen check against the
+1.3 layout and its ``base_layers`` item (the same cells in the same places,
+fill too).
+
+The 0.9 GHz part
+~~~~~~~~~~~~~~~~
+
+The 1.3 layout of an outline also serves the chip's 0.9 GHz part, so the chip
+needs one layout per outline. The function is that of 1.1, and every bound at
+0.9 GHz equals the one at 1.0 GHz or is looser:
+
+====================================  ===================  ===================
+bound                                 0.9 GHz              1.0 GHz
+====================================  ===================  ===================
+``clk`` period at SS                  1,111 ps             1,000 ps
+crossings (``max_delay_ns``)          1,111 ps             1,000 ps
+macro power, 256x64 and 256x128       1.5 and 2.5 mW       1.667 and 2.778 mW
+static IR drop                        2.5% per rail        2.5% per rail
+port budgets                          east 400, south      the same
+                                      600, west 500 ps,
+                                      north 4 ns
+setup and hold uncertainty            35 and 8 ps          the same
+``ring_clk`` and scan shift           10 ns                10 ns
+die area, base and strip              46,300 and           the same
+                                      41,400 um2
+SLVT share                            25% of cells         the same
+====================================  ===================  ===================
+
+Hold does not depend on the period. The port budgets are the same in
+picoseconds, so the block's share of each port path is 111 ps longer at
+0.9 GHz, and the lower macro power can only lower the drop. No sign-off run
+of the 1.3 layouts against the 0.9 GHz limits is part of the release, and
+``make signoff`` does not run one.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+``make spares-final OUTLINE=base`` (or ``strip``) runs the grade's flow with
+``LEVEL=spares`` in ``build/spares-OUTLINE``. It takes the grade's
+synthesized netlist and constraints, and its settings add the spare stage to
+placement. The 1.0, 1.1 and 1.2 layouts do not run the stage and rebuild as
+before.
+
+The sign-off configuration is ``signoff/trumpeter_bpu-spares.toml`` (run
+names ``trumpeter_bpu-spares-base`` and ``trumpeter_bpu-spares-strip``), with
+the grade's design file and limits and the outline's die-area goal. ``make
+spares-signoff`` runs it on one outline, together with the routed target
+checks, the scan shift and reset simulations, the hand-off views, the
+kept-abstract comparison with 1.2 and the spare census. ``make
+spares-kept-pins`` compares the edges of the two 1.3 outlines, and ``make
+signoff`` runs both outlines of 1.3 beside those of 1.0, 1.1 and 1.2.
+
+The census (``make spares-census``, ``flow/checks/spares.tcl``) reads the
+routed layout. It fails when a cluster lacks a cell or holds a wrong one (a
+spare flop may be any size of ``SDFH``), an input is off its cluster's tie net, an output drives a net, a gate or tie is
+not dont_touch, a flop's D is off its tie-low or its SI, SE or QN is open,
+fewer than two spare flops are on ``ring_clk``, or a logic cell lies more
+than 25 um from the nearest cluster's centre (the mean of its cells'
+centres). It must also fail on a broken copy of the layout (``make
+spares-census-case``), in which the clusters east of x = 190 um are removed,
+two of the three ring flops are moved to ``clk``, one NAND input is moved to
+the tie-low and one XOR is no longer dont_touch. The run record of release 1.3 (``runs/spares.rst``)
+keeps the census and sign-off runs.
