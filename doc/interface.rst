@@ -735,3 +735,11 @@ Release 1.2
 Release 1.2 runs ``clk`` at 1.0 ns. Its ports, registers and behaviour are
 those of release 1.1, every latency is counted in the same ``clk`` cycles,
 and the port budgets in picoseconds are unchanged.
+
+Release 1.3
+-----------
+
+Release 1.3 is the layout of release 1.2 with spare cells, and serves the
+0.9 GHz and the 1.0 GHz part. Its ports, registers and behaviour are those of
+release 1.1. The scan chains are longer by the spare flops, and their lengths
+are given in *Trumpeter-BPU integration notes*, section Scan.

@@ -832,3 +832,40 @@ ring reset (``u_config_sync.u_ring_reset_sync.stage1``) at 0. At 1.111 ns the
 bench misses it. At 1.0 ns ``handshake_resets`` catches it, because its
 resets, timed from ``ring_clk`` edges, land on other core cycles. We did not
 trace the cycle in which it shows, and the bench was not changed for it.
+
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 has the function of release 1.2 and runs the same bench, with the
+same figures. The spare cells add no function: their gates have tied inputs
+and open outputs, and each spare flop loads its tie-low and feeds only the
+next scan input. The sign-off's gate simulation runs the bench on the final
+netlist with the spares, and both equivalence checks compare it with
+``scan_en`` held low, which takes the spare flops out of every functional
+cone. What the spares do need is checked on the layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - what it shows, and its broken case
+   * - ``make scan-check LEVEL=spares`` on both outlines
+     - every chain shifts, the spare flops included (chain 19 with its three
+       ``ring_clk`` spares); fails on the netlist with a cut chain
+   * - ``make spares-census`` on both outlines
+     - every cluster complete, each gate input on its own cluster's tie net,
+       every output open, gates and ties dont_touch, at least two spare
+       flops on ``ring_clk``, every logic cell within 25 um of a cluster's
+       centre; ``make spares-census-case`` fails on each of four faults
+       (clusters removed, two ring flops on ``clk``, a NAND input on the
+       wrong tie, an XOR without dont_touch)
+   * - ``make targets-final LEVEL=spares``
+     - routed utilization within three points of the goal with the spares
+       counted apart; ``make targets-final-case`` fails on the broken copy
+   * - ``make grade-reset-check``
+     - the four-state reset simulation of the patched RTL, as in 1.2
+
+The spares are not in the bench's coverage or mutants, which judge the RTL,
+and no test drives a spare gate: a fix that takes one is checked when it is
+made, by its own equivalence and simulation.

@@ -36,10 +36,16 @@ Records:
 - ``release_1.2.rst``: the release run of release 1.2, all six runs
 - ``grade_1ghz.rst``: the 1.0 GHz grade, the 1.1 layouts timed at 1,000 ps,
   the implementation runs and the sign-off of both grade outlines
+- ``spares.rst``: release 1.3, the runs of the spare stage judged at
+  placement, the layouts with and without spares, the census and the first
+  sign-off of both 1.3 outlines
+- ``release_1.3.rst``: the release run of release 1.3, all eight runs
 
 ``signoff.csv`` holds the figures of the last full sign-off run of each
 outline, of each outline's ECO (``trumpeter_bpu-eco1-base`` and ``-strip``)
-and of each grade layout (``trumpeter_bpu-1ghz-base`` and ``-strip``), written by the sign-off command's ``--record``. Runs named
+of each grade layout (``trumpeter_bpu-1ghz-base`` and ``-strip``) and of each
+1.3 layout (``trumpeter_bpu-spares-base`` and ``-strip``), written by the
+sign-off command's ``--record``. Runs named
 ``*-signoff`` are the layout that run judged; its own figures are in the row
 ``signoff-base`` (run 6) and ``signoff-base-7`` (run 7, which passed), from
 the sign-off command's timing at SS (setup) and FF (hold). Rows ``signoff-base-0612333`` and
@@ -50,4 +56,7 @@ and ``signoff-eco1-*-ce75263`` the ECO sign-offs that passed. Rows
 reports), ``try-1ghz-*`` its first sign-offs (the base missed only its
 record, the strip failed on the scan enable's slew) and
 ``signoff-1ghz-*-f819211`` the grade sign-offs that passed, and
-``release-1ghz-*-3a763d2`` those of the release run.
+``release-1ghz-*-3a763d2`` those of the release run. Rows ``sparesN-*`` are
+the spare stage's runs of ``spares.rst`` (placement, and the router's final
+report of the run kept), and ``try-spares-*`` the first sign-offs of the 1.3
+layouts, which failed only their record.

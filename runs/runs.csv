@@ -55,3 +55,11 @@ signoff-1ghz-base-f819211,sign-off,101.4,0.0,9.6,,0,6327.8,37871
 signoff-1ghz-strip-f819211,sign-off,52.0,0.0,9.7,,0,6432.6,39033
 release-1ghz-base-3a763d2,sign-off,101.4,0.0,9.6,,0,6327.8,37871
 release-1ghz-strip-3a763d2,sign-off,52.0,0.0,9.7,,0,6432.6,39033
+spares10-base,placement,-12.2,-12.2,,,,,
+spares10-strip,placement,6.7,0.0,,,,,
+spares11-base,placement,-12.2,-12.2,,,,,
+spares11-strip,placement,6.7,0.0,,,,,
+spares11-base,final,67.2,0.0,10.1,0,,,
+spares11-strip,final,57.8,0.0,10.1,0,,,
+try-spares-base,sign-off,65.0,0.0,7.5,,0,6476.6,39270
+try-spares-strip,sign-off,65.5,0.0,8.7,,0,6512.9,39750

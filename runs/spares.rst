@@ -16,29 +16,58 @@ the census (``flow/checks/spares.tcl``), which measures the reach from every
 logic cell to the centre of its nearest cluster after detailed placement.
 The figures are base / strip.
 
-===  ==========================================  ==========  ============================
-run  stage settings                              clusters    result
-===  ==========================================  ==========  ============================
-1    logic bins within 19 um of a centre          none        stopped: logic in a bin
-                                                             with no site in reach
-2    cells over macros left out of the cover      none        stopped at the same check
-3    unreached bins allowed                       none        stopped: a tie net made
-                                                             dont_touch before its pins
-4    tie nets dont_touch once connected           none        stopped: starting
-                                                             utilization 50.86 / 57.03%
-5    the placer's ``rebuffer*`` cells out of      82 / 82     reach 42.0 / 45.5 um
-     the netlist's area
-6    each pin counted as a cell                   82 / 82     reach 25.6 / 28.9 um
-7    cover 17 um, cells over macros moved to      82 / 82     56 / 105 cells unreached,
-     the macro's edge, sites moved up to 8 rows              most in the band over the
-                                                             L2 row
-8    candidate grid up to the core's top edge,    82 / 82     base: 18 cells in the row
-     pins and cells over macros moved to the                 cut over the L2 row
-     nearest point of a row                                  unreached
-9    cells in a macro's row cut moved too         82 / 82     reach 26.4 / 28.8 um
-10   cover 15 um                                  84 / 82     reach 20.9 / 24.3 um
-11   rows with no logic covered within 19 um      101 / 89    reach 19.8 / 19.2 um
-===  ==========================================  ==========  ============================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 14 36
+
+   * - run
+     - stage settings
+     - clusters
+     - result
+   * - 1
+     - logic bins within 19 um of a centre
+     - none
+     - stopped: logic in a bin with no site in reach
+   * - 2
+     - cells over macros left out of the cover
+     - none
+     - stopped at the same check
+   * - 3
+     - unreached bins allowed
+     - none
+     - stopped: a tie net made dont_touch before its pins
+   * - 4
+     - tie nets dont_touch once connected
+     - none
+     - stopped: starting utilization 50.86 / 57.03%
+   * - 5
+     - the placer's ``rebuffer*`` cells out of the netlist's area
+     - 82 / 82
+     - reach 42.0 / 45.5 um
+   * - 6
+     - each pin counted as a cell
+     - 82 / 82
+     - reach 25.6 / 28.9 um
+   * - 7
+     - cover 17 um, cells over macros moved to the macro's edge, sites moved up to 8 rows
+     - 82 / 82
+     - 56 / 105 cells unreached, most in the band over the L2 row
+   * - 8
+     - candidate grid up to the core's top edge, pins and cells over macros moved to the nearest point of a row
+     - 82 / 82
+     - base: 18 cells in the row cut over the L2 row unreached
+   * - 9
+     - cells in a macro's row cut moved too
+     - 82 / 82
+     - reach 26.4 / 28.8 um
+   * - 10
+     - cover 15 um
+     - 84 / 82
+     - reach 20.9 / 24.3 um
+   * - 11
+     - rows with no logic covered within 19 um
+     - 101 / 89
+     - reach 19.8 / 19.2 um
 
 Runs 1 to 4 stopped inside the stage. Global placement leaves several hundred
 cells over the macros, and their bins had no cluster site within reach
@@ -130,4 +159,48 @@ on the tie-low; an XOR without dont_touch), each as a separate miss.
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+The first sign-off runs of both 1.3 layouts (``signoff run
+signoff/trumpeter_bpu-spares.toml``, without ``--record``, on commit ef12573's
+layouts, the same that the layout record holds) passed every check but one::
+
+    SIGNOFF FAIL trumpeter_bpu-spares-base (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL trumpeter_bpu-spares-strip (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` fails on any first run, since ``runs/signoff.csv`` has no row of
+the new run names until a run with ``--record``, which ``make signoff`` gives.
+The spare cells passed the sign-off's structure check (unconnected outputs
+and tied inputs need no entry), and both equivalence checks with the spare
+flops compared under ``scan_en = 0``. The figures, against 1.2:
+
+===================================  ==================  ==================
+figure                               base 1.2 / 1.3      strip 1.2 / 1.3
+===================================  ==================  ==================
+setup, func, SS (ps)                 +101.4 / +65.0      +52.0 / +65.5
+hold, FF, worst of both modes (ps)   +9.6 / +7.5         +9.7 / +8.7
+hold, func, SS (ps)                  +27.2 / +21.3       +25.6 / +22.4
+setup, shift, SS (ps)                +175.2 / +270.1     +268.1 / +251.5
+cells (sign-off count)               37,871 / 39,270     39,033 / 39,750
+cell area (um2)                      6,327.8 / 6,476.6   6,432.6 / 6,512.9
+power at the workload, TT (mW)       86.7 / 87.1         87.3 / 87.6
+drop, VDD (%)                        1.70 / 1.70         1.57 / 1.57
+drop, VSS (%)                        1.60 / 1.60         2.26 / 2.26
+===================================  ==================  ==================
+
+The worst paths of 1.3::
+
+    setup/func/SS  0.065049 ns, be_train_valid to u_update.record[17]$_DFFE_PP_/D            (base)
+    hold/shift/FF  0.007486 ns, scan_in[1] to spare_c086_flop/SI                              (base)
+    hold/func/FF   0.008777 ns, u_lookup.u_ras.g_entry[3].stored[11]$_DFF_P_/QN to u_lookup.u_ras.g_entry[6].stored[21]$_DFF_P_/SI (base)
+    setup/func/SS  0.065505 ns, be_train_valid to u_update.record[71]$_DFFE_PP_/D            (strip)
+    hold/func/FF   0.008692 ns, u_ftq.g_entry[2].entry[75]$_DFF_P_/QN to u_ftq.g_entry[18].entry[74]$_DFF_P_/SI (strip)
+
+The base lost 36 ps of setup against 1.2 and the strip gained 13 ps. In both
+the worst end is now the training record's load from ``be_train_valid``, a
+south port, where 1.2 had the redirect register. Repair places the tree of
+that enable afresh in every implementation, and it still closes with 65 ps.
+The worst hold of the base is now a spare flop, the first of chain 1, whose
+scan input comes straight from its pin: 7.5 ps at FF over the 8 ps
+uncertainty, 2.1 ps less than 1.2's worst. The flow repairs hold to 10 ps in
+its own timing, and sign-off reads 2 to 3 ps less, as in 1.2. We did not
+change the hold margin for it (grade run 2 showed what a larger margin costs
+in the strip).
