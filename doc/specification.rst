@@ -1028,5 +1028,5 @@ than 25 um from the nearest cluster's centre (the mean of its cells'
 centres). It must also fail on a broken copy of the layout (``make
 spares-census-case``), in which the clusters east of x = 190 um are removed,
 two of the three ring flops are moved to ``clk``, one NAND input is moved to
-the tie-low and one XOR is no longer dont_touch. The run record of release 1.3 (``runs/spares.rst``)
-keeps the census and sign-off runs.
+the tie-low and one XOR is no longer dont_touch. The run record *Spare
+cells, release 1.3* keeps the census and sign-off runs.

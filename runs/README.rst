@@ -59,4 +59,5 @@ record, the strip failed on the scan enable's slew) and
 ``release-1ghz-*-3a763d2`` those of the release run. Rows ``sparesN-*`` are
 the spare stage's runs of ``spares.rst`` (placement, and the router's final
 report of the run kept), and ``try-spares-*`` the first sign-offs of the 1.3
-layouts, which failed only their record.
+layouts, which failed only their record, and ``release-spares-*-37b65c1``
+those of the release run of release 1.3, which passed.

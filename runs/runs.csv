@@ -63,3 +63,5 @@ spares11-base,final,67.2,0.0,10.1,0,,,
 spares11-strip,final,57.8,0.0,10.1,0,,,
 try-spares-base,sign-off,65.0,0.0,7.5,,0,6476.6,39270
 try-spares-strip,sign-off,65.5,0.0,8.7,,0,6512.9,39750
+release-spares-base-37b65c1,sign-off,65.0,0.0,7.5,,0,6476.6,39270
+release-spares-strip-37b65c1,sign-off,65.5,0.0,8.7,,0,6512.9,39750

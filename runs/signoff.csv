@@ -103,6 +103,46 @@ trumpeter_bpu-eco1-strip,setup_slack_ns,0.132407
 trumpeter_bpu-eco1-strip,synth_cells,25632
 trumpeter_bpu-eco1-strip,timed_endpoints,42916
 trumpeter_bpu-eco1-strip,wire_length_um,494328
+trumpeter_bpu-spares-base,bench_cycles,40139
+trumpeter_bpu-spares-base,bench_hit_block_interval,1
+trumpeter_bpu-spares-base,bench_l2_resume_cycles,4
+trumpeter_bpu-spares-base,bench_probe_interval,1
+trumpeter_bpu-spares-base,bench_taken_block_interval,2
+trumpeter_bpu-spares-base,bench_trained_block_rate_pct,97
+trumpeter_bpu-spares-base,bench_training_records_per_100_blocks,72
+trumpeter_bpu-spares-base,cell_area_um2,6476.63
+trumpeter_bpu-spares-base,core_area_um2,44403.6
+trumpeter_bpu-spares-base,die_area_um2,46293.4
+trumpeter_bpu-spares-base,excepted_endpoints,1518
+trumpeter_bpu-spares-base,exceptions,16
+trumpeter_bpu-spares-base,hold_slack_ns,0.007486
+trumpeter_bpu-spares-base,max_delays_ns,1
+trumpeter_bpu-spares-base,period_ns,1
+trumpeter_bpu-spares-base,power_mw,87.089
+trumpeter_bpu-spares-base,setup_slack_ns,0.065049
+trumpeter_bpu-spares-base,synth_cells,25105
+trumpeter_bpu-spares-base,timed_endpoints,43118
+trumpeter_bpu-spares-base,wire_length_um,483021
+trumpeter_bpu-spares-strip,bench_cycles,40139
+trumpeter_bpu-spares-strip,bench_hit_block_interval,1
+trumpeter_bpu-spares-strip,bench_l2_resume_cycles,4
+trumpeter_bpu-spares-strip,bench_probe_interval,1
+trumpeter_bpu-spares-strip,bench_taken_block_interval,2
+trumpeter_bpu-spares-strip,bench_trained_block_rate_pct,97
+trumpeter_bpu-spares-strip,bench_training_records_per_100_blocks,72
+trumpeter_bpu-spares-strip,cell_area_um2,6512.87
+trumpeter_bpu-spares-strip,core_area_um2,39581.8
+trumpeter_bpu-spares-strip,die_area_um2,41393.4
+trumpeter_bpu-spares-strip,excepted_endpoints,1518
+trumpeter_bpu-spares-strip,exceptions,16
+trumpeter_bpu-spares-strip,hold_slack_ns,0.008692
+trumpeter_bpu-spares-strip,max_delays_ns,1
+trumpeter_bpu-spares-strip,period_ns,1
+trumpeter_bpu-spares-strip,power_mw,87.5696
+trumpeter_bpu-spares-strip,setup_slack_ns,0.065505
+trumpeter_bpu-spares-strip,synth_cells,25105
+trumpeter_bpu-spares-strip,timed_endpoints,43094
+trumpeter_bpu-spares-strip,wire_length_um,496999
 trumpeter_bpu-strip,bench_cycles,40053
 trumpeter_bpu-strip,bench_hit_block_interval,1
 trumpeter_bpu-strip,bench_l2_resume_cycles,4
