@@ -2,7 +2,7 @@
 #
 #   make place OUTLINE=base|strip    the flow through detailed placement
 #   make cts route eco final         clock tree, routing, the ECO round and the GDS
-#   make signoff [OUTLINE=...]       every level (1.0, 1.1, 1.2, 1.3) of both outlines from a
+#   make signoff [OUTLINE=...]       every level (1.0, 1.1, 1.2, 1.3, 1.4 at both clocks) of both outlines from a
 #                                    clean checkout, the sign-off command and the layout's own checks
 #   make eco-final OUTLINE=...       late change 1 on the outline's routed layout
 #   make eco-signoff OUTLINE=...     its sign-off and own checks
@@ -10,6 +10,8 @@
 #   make grade-signoff OUTLINE=...   its sign-off and own checks
 #   make final LEVEL=spares OUTLINE= the grade with spare cells (release 1.3, the tapeout database)
 #   make spares-signoff OUTLINE=...  its sign-off and own checks
+#   make final LEVEL=eco2 OUTLINE=.. late change 2 in metal only on the 1.3 database (release 1.4)
+#   make eco2-signoff OUTLINE=... PART=1ghz|900mhz  its sign-off at either part's limits, and own checks
 #   make scan-check                  scan shift simulation of the final netlist
 #   make targets-final               floorplan, scan and layer targets of the routed layout
 #   make test                        what CI runs: sign-off's function checks, the flow and its checks
@@ -18,8 +20,9 @@
 #   make kept-pins                   pins of the two outlines compared
 #   make picture OUTLINE=base|strip  a PNG of the routed layout (LEVEL=eco1: of its ECO,
 #                                    LEVEL=1ghz: of the grade, LEVEL=spares: of release 1.3)
-#   make views [OUTLINE=base|strip]  hand-off views, of both 1.3 layouts by default;
-#                                    VIEW_LEVEL=1ghz gives release 1.2's, VIEW_LEVEL=eco1 1.1's,
+#   make views [OUTLINE=base|strip]  hand-off views, of both 1.4 layouts for both parts by default
+#                                    (LEVEL=eco2 PART=1ghz or 900mhz for one); VIEW_LEVEL=spares
+#                                    gives release 1.3's, VIEW_LEVEL=1ghz 1.2's, VIEW_LEVEL=eco1 1.1's,
 #                                    and LEVEL= with OUTLINE a 1.0 layout's
 #   make views-case                  the views read-back check on a broken copy
 #
@@ -69,6 +72,13 @@ LAYOUT_DIR := $(BUILD)/$(OUTLINE)
 endif
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
+# Release 1.4 (LEVEL=eco2) is one layout for two parts: PART=1ghz takes the
+# grade's constraints, PART=900mhz those of the 0.9 GHz part, for its views
+ifeq ($(LEVEL),eco2)
+PART ?= 1ghz
+CONSTRAINTS := constraints$(if $(filter 900mhz,$(PART)),,/1ghz)
+endif
+
 export FLOW_HOME DESIGN PLATFORM_DIR RTL_FILES OUTLINE CONSTRAINTS
 
 .DELETE_ON_ERROR:
@@ -82,7 +92,11 @@ place: $(LAYOUT_DIR)/placed.odb
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
 eco: $(LAYOUT_DIR)/eco.odb
+ifeq ($(LEVEL),eco2)
+final: eco2-final
+else
 final: $(LAYOUT_DIR)/final.gds
+endif
 
 # Stages rerun when the content of an input or a setting changes, not its
 # date: each stage depends on a list of hashes that is rewritten only when it
@@ -175,7 +189,7 @@ OUTLINES := base strip
 SIGNOFF_OUT = $(BUILD)/signoff/full-$(OUTLINE)
 SIGNOFF_JOBS ?= 2
 SIGNOFF_RUNS := $(foreach outline,$(OUTLINES),signoff-run-$(outline) eco-signoff-run-$(outline) \
-  grade-signoff-run-$(outline) spares-signoff-run-$(outline))
+  grade-signoff-run-$(outline) spares-signoff-run-$(outline) eco2-signoff-run-$(outline) eco2-900mhz-signoff-run-$(outline))
 LAYOUT_RUNS := $(foreach outline,$(OUTLINES),layouts-$(outline))
 
 # A sign-off run reads runs/signoff.csv at its start and writes it whole at
@@ -193,6 +207,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-kept-pins || status=1; \
 	$(MAKE) --no-print-directory grade-kept-pins || status=1; \
 	$(MAKE) --no-print-directory spares-kept-pins || status=1; \
+	$(MAKE) --no-print-directory eco2-kept-pins || status=1; \
 	$(MAKE) --no-print-directory signoff-records || status=1; \
 	exit $$status
 else
@@ -218,6 +233,7 @@ $(LAYOUT_RUNS): layouts-%:
 	$(MAKE) --no-print-directory eco-final OUTLINE=$* LEVEL=
 	$(MAKE) --no-print-directory final OUTLINE=$* LEVEL=$(GRADE)
 	$(MAKE) --no-print-directory final OUTLINE=$* LEVEL=$(SPARES)
+	$(MAKE) --no-print-directory final OUTLINE=$* LEVEL=$(ECO2)
 
 $(filter signoff-run-%,$(SIGNOFF_RUNS)): signoff-run-%:
 	$(MAKE) --no-print-directory signoff OUTLINE=$* LEVEL=
@@ -231,9 +247,15 @@ $(filter grade-signoff-run-%,$(SIGNOFF_RUNS)): grade-signoff-run-%:
 $(filter spares-signoff-run-%,$(SIGNOFF_RUNS)): spares-signoff-run-%:
 	$(MAKE) --no-print-directory spares-signoff OUTLINE=$* LEVEL=
 
+$(filter eco2-signoff-run-%,$(SIGNOFF_RUNS)): eco2-signoff-run-%:
+	$(MAKE) --no-print-directory eco2-signoff OUTLINE=$* LEVEL= PART=1ghz
+
+$(filter eco2-900mhz-signoff-run-%,$(SIGNOFF_RUNS)): eco2-900mhz-signoff-run-%:
+	$(MAKE) --no-print-directory eco2-signoff OUTLINE=$* LEVEL= PART=900mhz
+
 # Every run of make signoff has its rows in runs/signoff.csv
 SIGNOFF_NAMES := $(foreach outline,$(OUTLINES),$(DESIGN)-$(outline) $(DESIGN)-eco1-$(outline) \
-  $(DESIGN)-1ghz-$(outline) $(DESIGN)-spares-$(outline))
+  $(DESIGN)-1ghz-$(outline) $(DESIGN)-spares-$(outline) $(DESIGN)-eco2-$(outline) $(DESIGN)-eco2-900mhz-$(outline))
 .PHONY: signoff-records
 signoff-records:
 	@for name in $(SIGNOFF_NAMES); do \
@@ -283,7 +305,8 @@ signoff-quick: final
 # bench, coverage and mutants of the patched copy (make eco-bench) only repeat
 # checks on locked, unchanged sources, and run in the sign-off runs of 1.1,
 # 1.2 and 1.3 that make signoff makes.
-test: bench reset-check ci eco-four-state eco-early grade-bench spares-bench spares-early
+test: bench reset-check ci eco-four-state eco-early grade-bench spares-bench spares-early eco2-bench eco2-mutants \
+  eco2-mutants-case
 
 # The testbench and its mutants, by the sign-off command's function checks
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
@@ -391,6 +414,8 @@ PICTURE_MARKS_eco1 = MARK_CELLS=$(FINAL_DIR)/eco_cells.tsv MARK_LABEL="ECO cells
 PICTURE_MARKS_1ghz = MARK_SLVT=1 PICTURE_TITLE="$(DESIGN) release 1.2 (1.0 GHz)"
 PICTURE_MARKS_spares = MARK_SLVT=1 MARK_CELLS=$(FINAL_DIR)/spares.tsv MARK_LABEL="spare cells" \
   PICTURE_TITLE="$(DESIGN) release 1.3 (1.0 GHz, spares)"
+PICTURE_MARKS_eco2 = MARK_CELLS=$(FINAL_DIR)/patch.tsv MARK_LABEL="spares taken by late change 2" \
+  PICTURE_TITLE="$(DESIGN) release 1.4 (metal-only change)"
 picture:
 	@test -s $(FINAL_DIR)/final.def || { echo "$(FINAL_DIR)/final.def is missing: build the layout first"; exit 1; }
 	$(if $(filter eco1,$(LEVEL)),python3 flow/eco_cells.py $(BUILD)/$(OUTLINE)/final.def $(FINAL_DIR)/final.def \
@@ -407,7 +432,7 @@ picture:
 # The sessions are the single-threaded ones of the checks: the tool settings
 # are an input of every stage, and a command line of their own would start the
 # flow again from synthesis.
-VIEWS_DIR := $(FINAL_DIR)/views
+VIEWS_DIR := $(FINAL_DIR)/views$(if $(filter 900mhz,$(PART)),_900mhz)
 VIEW_OUTLINES := base strip
 VIEW_CORNERS := ss tt ff
 VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/final.v $(VIEWS_DIR)/final.gds \
@@ -428,9 +453,14 @@ views: $(VIEW_FILES)
 	grep '^views: .* read back' $(VIEWS_DIR)/check.log
 endif
 
-VIEW_LEVEL ?= spares
+VIEW_LEVEL ?= eco2
+VIEW_PARTS := $(if $(filter eco2,$(VIEW_LEVEL)),1ghz 900mhz,1ghz)
 views-all:
-	for outline in $(VIEW_OUTLINES); do $(MAKE) --no-print-directory views OUTLINE=$$outline LEVEL=$(VIEW_LEVEL) || exit 1; done
+	for outline in $(VIEW_OUTLINES); do \
+	  for part in $(VIEW_PARTS); do \
+	    $(MAKE) --no-print-directory views OUTLINE=$$outline LEVEL=$(VIEW_LEVEL) PART=$$part || exit 1; \
+	  done; \
+	done
 
 # The read-back check must find each fault of the copy of the views that
 # tests/cases/broken_views.tcl breaks
@@ -485,3 +515,6 @@ include grade/1ghz.mk
 
 # Release 1.3, the tapeout database with spare cells
 include grade/spares.mk
+
+# Release 1.4, late change 2 in the metal layers of the 1.3 database
+include eco2/eco2.mk
