@@ -1,5 +1,5 @@
-# The database of release 1.4 from its spliced DEF, with the dont_touch marks
-# of the edited layout
+# The database of release 1.4 from its spliced DEF, with the routing layers
+# and dont_touch marks of the edited layout
 
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS)
@@ -10,6 +10,9 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $results/final.def
 set block [ord::get_db_block]
+
+# Routing layers of the design, which a DEF does not carry either
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 set file [open $results/dont_touch.txt]
 set marked 0
