@@ -10,7 +10,9 @@ table shows. R14 to R16 came from a later reading of the plan and were handled
 in the same way. R17 to R20 came from one reading of the plan's section on late
 change 1 (the L2 lookup switch), before that change was made, and R21 to R23
 from one reading of its section on the 1.0 GHz speed grade. R24 to R26 came
-from one reading of the plan's section on spare cells.
+from one reading of the plan's section on spare cells. R27 to R29 are
+findings on the plan's section on late change 2, which makes the change in
+the metal layers of the 1.3 database.
 
 The last column names the check that must cover each fix. A "bench run" is a
 run of the self-checking testbench, and its name here gives the run's subject.
@@ -289,3 +291,58 @@ run of the self-checking testbench, and its name here gives the run's subject.
        rebuild that differs.
      - ``make layouts-as-before``, and ``make layouts-as-before-case``,
        which must fail on a 1.3 netlist with one line added
+   * - R27, an end-based patch does not fit the spares
+     - Late change 1 was patched at its ends, with the new cone of every
+       changed register copied into the layout. For the filter switch the
+       changed signal is the scanner's accept, the load enable of the 168
+       flops of the four waiting lines and of the waiting count. About 171
+       ends change, each with a mux of its own, against 101 AO22 spares in
+       the base and 89 in the strip.
+     - high
+     - The patch is made at one net, the drop that all nine terms of the
+       filter's hit reach, found by simulation. A spare AO22 gates it with
+       the core's copy of the bit and ORs in the drop without the filter
+       (three spare gates). The whole change takes 17 spares in the base and
+       18 in the strip, within a cap of 20. The sign-off holds the change to
+       no cell added, removed, resized or moved and at most 60 nets
+       rerouted, and its equivalence check compares the layout's netlist
+       with the synthesized patched RTL, the spare flops under their spare
+       names.
+     - sign-off goals ``cells_moved``, ``eco2_cells_changed`` and
+       ``eco2_nets_rerouted`` and the equivalence items of
+       ``trumpeter_bpu-eco2-base``, ``trumpeter_bpu-eco2-strip``,
+       ``trumpeter_bpu-eco2-900mhz-base`` and
+       ``trumpeter_bpu-eco2-900mhz-strip``
+   * - R28, the frozen check's layer list is read the wrong way
+     - The plan listed the layers that the change may alter under the frozen
+       check's ``layers``. That key holds the layers that must stay as they
+       are, not those that change, so the plan's list would have demanded the
+       mask set unchanged and let M1 and the upper layers change unchecked.
+     - high
+     - ``flow/eco2_config.py`` writes the frozen entry of each outline from
+       the top layer that its route took: M1 and every layer above the mask
+       set are held, and the mask set stands in the reason. ``make
+       eco2-config-check`` requires the committed file to be the one that the
+       change wrote. M1 and the layers below it are also compared in the
+       GDS by the project's own check, which must find the M1 rectangle of a
+       broken copy. The frozen check's M1 item counts each new V1 via as an
+       M1 change, although M1 is unchanged, and it stands in
+       ``signoff/pending`` as a tool row with that reason.
+     - frozen item of the four 1.4 runs, ``make eco2-gds-layers`` and its
+       broken case ``make eco2-gds-layers-case``
+       (``tests/cases/broken_gds_m1.py``)
+   * - R29, the 1.3 census fails on the change
+     - The census of 1.3 requires every spare input on its cluster's tie net,
+       every spare output open and every spare flop's D on its tie-low. Each
+       spare that the change takes breaks one of these rules, so the census
+       fails on every 1.4 layout, and dropping it would leave the unused
+       spares unchecked.
+     - high
+     - The census takes the list of taken spares (``TAKEN``, the
+       ``patch.tsv`` of the change). A taken spare must have exactly the
+       connections that the list gives, every other spare is held to the
+       1.3 rules, no more than 20 spares may be taken, and the reach of the
+       spares still free is printed by cell.
+     - ``make eco2-census`` on both 1.4 layouts, and its broken case ``make
+       eco2-census-case`` (``tests/cases/broken_spares_eco2.tcl``: a taken
+       gate's input back on its tie net, a free NAND's input on a logic net)

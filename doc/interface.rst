@@ -510,6 +510,29 @@ probes made before a redirect are dropped. A probe offered in the cycle of a
 redirect or the one after may belong to either epoch, and a missed line that
 already waits for a credit is still requested after a redirect.
 
+The filter can be switched off with ``CONTROL.filter_disable``, for bring-up
+and performance work. The L2 may drop a request, since a prefetch is only a
+hint, and with the filter on the same line is not asked for again until 32
+other requests have pushed it out. With the bit at 1 it can be asked for at
+the next miss, and the filter's benefit can be measured by running a workload
+with the bit at 0 and at 1.
+
+While the core's copy of the bit is 1, a reply with ``fetch_probe_hit`` low
+for a probe of the current epoch is no longer dropped because the filter
+holds its line. The other rules stay as they are. A line that already waits
+for a credit is not queued a second time, and a miss that finds the four
+places full is dropped. Every request consumes a credit and is written into
+the filter, replacing the oldest line, so the filter holds the 32 most recent
+requests when the bit returns to 0 and filters again at once. Probes
+still stop while ``CONTROL.prefetch`` is 0.
+
+A reply takes the bit once, from the core's copy in the cycle in which its
+accept is decided, which is the second cycle after the one in which
+``fetch_probe_resp_valid`` is high for it. A change of the core's copy acts
+on the replies decided from that cycle on. The bit reaches the core through
+the same configuration handshake as the other bits, within the write bound
+of `Configuration ring`_.
+
 L2 prefetch request
 ~~~~~~~~~~~~~~~~~~~
 
@@ -560,7 +583,9 @@ status counter are separate reads and need not come from one snapshot.
      - 0x03
      - bit 0 ``predict`` (0 queues blocks sequentially without lookups),
        bit 1 ``prefetch``, bit 2 ``l2_disable`` (1 skips the L2 BTB lookup,
-       see `L2 BTB`_); other bits read 0
+       see `L2 BTB`_), bit 3 ``filter_disable`` (1 lets a missed line that
+       the recent-request filter holds be requested again, see
+       `Prefetch`_); bits 7:4 read 0
    * - 0x01
      - ``RUNAHEAD``
      - 0x08
@@ -611,7 +636,7 @@ Resets
        configuration handshake (which the ring reset initializes), the queue, the return stack, the update
        queue, the fill buffer, the filter, credits and status counters. The
        ring's registers keep their values. The core's copy restarts from the
-       reset values (``l2_disable`` 0) and takes the ring's values within
+       reset values (``l2_disable`` and ``filter_disable`` 0) and takes the ring's values within
        the write bound of `Configuration ring`_, counted from edge R, so they
        are in force before initialization ends. Minimum low time: 8 ``clk`` cycles. The reset ends at
        the third rising edge of ``clk`` after ``rst_n`` rises (edge R): from
@@ -719,6 +744,17 @@ Where requests meet
      - the register returns to 0 and the core takes that within the write
        bound of the edge that takes the reset; a write after the reset takes
        effect as any other
+   * - current-epoch miss of a line that the filter holds, with
+       ``CONTROL.filter_disable`` 1 in the core
+     - the line is queued for a credit unless it already waits or the four
+       places are full; its request is written into the filter again
+   * - change of the core's copy of ``filter_disable`` between a reply and
+       its accept
+     - the reply takes the value held in the cycle of its accept, the second
+       after the reply
+   * - core or ring reset around a change of ``filter_disable``
+     - as for ``l2_disable``: the core's copy is 0 from a core reset, and a
+       ring reset returns the register to 0
 
 Release 1.1
 -----------
@@ -743,3 +779,16 @@ Release 1.3 is the layout of release 1.2 with spare cells, and serves the
 0.9 GHz and the 1.0 GHz part. Its ports, registers and behaviour are those of
 release 1.1. The scan chains are longer by the spare flops, and their lengths
 are given in *Trumpeter-BPU integration notes*, section Scan.
+
+Release 1.4
+-----------
+
+Release 1.4 adds ``CONTROL`` bit 3, ``filter_disable``, which lets the
+prefetcher ask again for a line that the recent-request filter holds (see
+`Prefetch`_). The bit reads back as written. Its reset value is 0, so
+``CONTROL`` still resets to 0x03, and a write made to the map of release 1.1,
+with bits 7:3 zero, leaves the filter on. Nothing else changes at the
+interface. The change is made in the metal layers of the 1.3 layout, which
+keeps its die and every pin, so the ports, their timing budgets and the pins
+are those of release 1.3. Release 1.4 serves both parts, the 1.0 GHz and the
+0.9 GHz part.

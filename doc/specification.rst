@@ -554,8 +554,10 @@ lock, design and bench checks, the flow through global placement with
 equivalence of its netlist, the early sign-off on the placed design, and a
 script that holds the placed design to the floorplan and scan targets. ``make
 signoff`` rebuilds both outlines from a clean checkout and runs the command
-and these scripts on each. A miss would stand in ``signoff/pending`` with its
-figure until that run passes; there is none.
+and these scripts on each. A miss stands in ``signoff/pending`` with its
+figure or its reason until a run passes it. Through release 1.3 the file was
+empty. Release 1.4 adds one row, the frozen check's M1 item, which the
+section Late change 2 explains.
 
 RTL freeze
 ----------
@@ -974,9 +976,9 @@ fill too).
 The 0.9 GHz part
 ~~~~~~~~~~~~~~~~
 
-The 1.3 layout of an outline also serves the chip's 0.9 GHz part, so the chip
-needs one layout per outline. The function is that of 1.1, and every bound at
-0.9 GHz equals the one at 1.0 GHz or is looser:
+The layout of an outline also serves the chip's 0.9 GHz part, so the chip
+needs one layout per outline. The function is the same for both parts, and
+every bound at 0.9 GHz equals the one at 1.0 GHz or is looser:
 
 ====================================  ===================  ===================
 bound                                 0.9 GHz              1.0 GHz
@@ -997,9 +999,13 @@ SLVT share                            25% of cells         the same
 
 Hold does not depend on the period. The port budgets are the same in
 picoseconds, so the block's share of each port path is 111 ps longer at
-0.9 GHz, and the lower macro power can only lower the drop. No sign-off run
-of the 1.3 layouts against the 0.9 GHz limits is part of the release, and
-``make signoff`` does not run one.
+0.9 GHz, and the lower macro power can only lower the drop. Release 1.3 had
+no sign-off run against the 0.9 GHz limits and served the 0.9 GHz part on
+this comparison alone. Release 1.4 is built on the same base layers and is
+signed off against the 0.9 GHz limits as well, in the runs
+``trumpeter_bpu-eco2-900mhz-base`` and ``trumpeter_bpu-eco2-900mhz-strip``,
+which ``make signoff`` runs. The 0.9 GHz part now rests on those runs
+(section Late change 2, Both parts).
 
 How it is built
 ~~~~~~~~~~~~~~~
@@ -1030,3 +1036,309 @@ spares-census-case``), in which the clusters east of x = 190 um are removed,
 two of the three ring flops are moved to ``clk``, one NAND input is moved to
 the tie-low and one XOR is no longer dont_touch. The run record *Spare
 cells, release 1.3* keeps the census and sign-off runs.
+
+Late change 2: the filter switch
+--------------------------------
+
+Release 1.4 adds bit 3 of ``CONTROL``, ``filter_disable``, which the
+interface specification describes. While the core's copy of the bit is 1, the
+scanner no longer drops a missed line because the recent-request filter holds
+it. A line that already waits, a miss that finds the four places full and a
+reply of an older epoch are still dropped, and every request is still written
+into the filter. In the RTL (``eco2/rtl.patch``) the change is one term of the
+scanner's accept, with the bit added to ``config_t``, the ring node's write
+and read-back and both reset values::
+
+    filter_drop = filter_hit & !cfg.filter_disable
+    accept      = missed_valid & !filter_drop & !(|waiting_match) & (waiting_count != WAITING)
+
+Release 1.4 is made in the metal and via layers alone, on each outline's 1.3
+database and with its spare cells (section Spare cells). The base layers of
+1.3 stay the masks of both parts.
+
+Registers
+~~~~~~~~~
+
+The bit is held three times, like the other bits of ``CONTROL``. Each copy is
+a spare flop, and its next-state logic is made from spare gates and from nets
+that the 1.3 netlist already carries for the other bits of the same register:
+their enables, resets and data.
+
+==============  ============  ======================  ===================  ===================  ===================================
+register        clock         RTL                     base                 strip                next state
+==============  ============  ======================  ===================  ===================  ===================================
+``CONTROL``     ``ring_clk``  ``bpu_ring_node``,      ``spare_c013_flop``  ``spare_c056_flop``  ``ring_in[3]`` on a write of
+bit 3                         ``registers``                                                     ``CONTROL``, else kept; 0 in a ring
+                                                                                                reset
+held copy       ``ring_clk``  ``bpu_config_sync``,    ``spare_c075_flop``  ``spare_c011_flop``  the register's next value when the
+                              ``config_hold``                                                   handshake loads the held
+                                                                                                configuration, else kept
+core's copy     ``clk``       ``bpu_config_sync``,    ``spare_c031_flop``  ``spare_c032_flop``  the held copy on the synchronized
+                              ``cfg``                                                           request, else kept; 0 in a core
+                                                                                                reset
+==============  ============  ======================  ===================  ===================  ===================================
+
+The ring flops are two of the three spare flops on ``ring_clk`` that each
+outline holds (design review R25). A taken flop keeps its
+clock, scan enable and place in the chain, and its D moves from the tie-low
+to the new logic. Its inverted output QN is used as it is wherever the logic
+needs the inverse, and a spare inverter gives the true value elsewhere.
+
+The nets that the logic joins are found by simulation of the 1.3 netlist, not
+by name, because synthesis and the layout flow renamed them. In the base they
+are the handshake's take ``_15665_``, the core copy's keep ``_18295_``, the
+held copy's load ``_25860_`` and its inverse ``_25859_``, the inverted write
+and keep of ``CONTROL`` ``_15657_`` and ``_15658_``, ``ring_in[3]``
+(``net5310``), the inverted run of the core domain ``net12858`` (0 outside a
+core reset) and the address compare ``_15315_`` (1 when the address is not
+``CONTROL``). The strip uses the same nets, except ``net4825`` for
+``ring_in[3]`` and ``net12503`` for the core domain's run.
+
+The held copy crosses into the core domain like ``config_hold``. The
+sign-off configuration of each outline names it as a qualified crossing to
+the core's copy, in the file that ``flow/eco2_config.py`` generates
+(``signoff/trumpeter_bpu-eco2-OUTLINE.change.toml``).
+
+The cut
+~~~~~~~
+
+In the RTL the filter's hit is one signal. In the 1.3 netlist it is not.
+``flow/eco2_patch.py`` simulates the netlist with 8,192 random patterns,
+with filter matches planted so that 3,935 of them hit the filter, and
+compares each net with the RTL's functions. The hit leaves the filter's logic
+as nine partial terms (OR, AND and OAI terms of the 32 line compares), which
+synthesis merged with the waiting places' matches, the full check and
+``missed_valid`` in three gates. No net carries the hit alone.
+
+The patch therefore cuts the one net that all nine terms reach, the drop that
+an inverter turns into the accept. In every pattern it equals
+``other | hit``, where ``other`` is the drop with every filter term at rest.
+The patch moves the cut's load to a spare AO22 that gives::
+
+    drop' = (drop & !filter_disable) | other
+
+with A1 on the cut, A2 on the core copy's QN (which is ``!filter_disable``),
+B1 on ``other`` and B2 on the cluster's tie-high. With the bit at 0 the AO22
+passes the drop unchanged. With the bit at 1 it passes ``other``, the drop
+without the filter. For example, a miss of a line that the filter holds, with
+a free place and no waiting match, has ``hit`` 1 and ``other`` 0. It is
+dropped with the bit at 0 and accepted with the bit at 1.
+
+==========================  ===============================  ================================
+                            base                             strip
+==========================  ===============================  ================================
+cut                         ``_24784_``                      ``net12607``
+driver of the cut           ``_40095_`` (OR5, SLVT)          ``remap12864`` (OR4, SLVT)
+gates from the terms        4                                5
+load moved to the AO22      ``_40096_/A``                    ``remap12865/A``
+``other`` from              ``_23865_``, ``_23893_``,        the same four nets
+                            ``_24309_``, ``_24780_``
+==========================  ===============================  ================================
+
+An exhaustive search for the smallest circuit of NAND2, NOR2 and inverters
+maps ``other`` to three spare gates in both outlines (two NOR2 and a NAND2).
+The findings are written to ``build/eco2-OUTLINE/cut.txt``.
+
+Late change 1 was patched at its ends, copying the new cone of every changed
+register into the layout. That is not possible here (design review R27). The
+accept is the load enable of the 168 flops of the four waiting lines and of
+the waiting count, so about 171 ends change, and each would need a spare mux
+of its own, an AO22. The base holds 101 AO22 spares and the strip 89.
+
+Read-back
+~~~~~~~~~
+
+In the ring node, ``read_data[3]`` is one net that every register's read
+takes (``_15365_``), and one AO32 (``_30678_``) reads it into the outgoing
+byte. The patch moves that AO32's input to a spare AO22 wired as an OR of
+``_15365_`` and ``(address == CONTROL) & bit``, the second term from a spare
+NOR2 of ``_15315_`` and the register's QN.
+
+Timing of the gated path
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cut lies on a path from the missed line through the filter compare to the
+waiting count. In 1.3 at 1.0 GHz, with the flow's timer at SS on the routed
+layouts, it had these slacks:
+
+=======  =========================================  ========  ========
+outline  path                                       1.3       1.4
+=======  =========================================  ========  ========
+base     ``u_scanner.missed_line[23]`` to           124.0 ps  80.6 ps
+         ``u_scanner.waiting_count[2]`` through
+         ``_24784_``
+strip    ``u_scanner.missed_line[20]`` to           124.7 ps  82.6 ps
+         ``u_scanner.waiting_count[2]`` through
+         ``net12607``
+=======  =========================================  ========  ========
+
+The AO22 adds a gate to this path, and its wire from the cut and back to the
+cut's load adds more. A spare is not where the flow would place a new cell, so
+the detour, not the gate, decides the cost. A first base run chose each spare
+by the centroid of all its nets. The configuration copies pulled the AO22 to
+cluster 21, 30 um from the cut, and the path fell to -1.6 ps: the AO22x1 took
+78 ps to drive the wire back, and the OR5 slowed under the wire's load. The
+patch now chooses each spare by distance to the nets it joins and leaves the
+static configuration copies out of that choice. In the base the AO22 of
+cluster 2 then stands 4.6 um from the cut, and the block's worst path is again
+that of 1.3 (+67.2 ps, ``be_train_valid`` to ``u_update.record``,
+``build/eco2-base/final_worst_func.txt``).
+
+The core copy's QN is then the wire that travels. It changes only after a
+write of ``CONTROL``, but it is timed as any other core path. Where its wire to
+the AO22 exceeds 60 um, the patch drives it with a spare ``BUFx4f``. That
+applies in the strip (131.4 um) and not in the base (59.8 um).
+
+Spares taken
+~~~~~~~~~~~~
+
+The change takes 17 spares in the base and 18 in the strip, within the cap
+of 20 that the census holds (``build/eco2-OUTLINE/patch.tsv`` lists each with
+its connections).
+
+Base:
+
+=======================  ============  ===========================================
+spare                    cell          function
+=======================  ============  ===========================================
+``spare_c002_aoi``       AO22x1        the gated drop into the cut's load
+``spare_c002_nor1``      NOR2x1        ``other``, first gate (``_23865_``,
+                                       ``_23893_``)
+``spare_c002_nor0``      NOR2x1        ``other``, second gate (``_24780_``)
+``spare_c002_nand1``     NAND2x1       ``other``, last gate (``_24309_``)
+``spare_c013_flop``      SDFHx1        ``CONTROL`` bit 3, on ``ring_clk``
+``spare_c013_aoi``       AO22x1        the register's next value
+``spare_c013_inv1``      INVx1         write of ``CONTROL`` from ``_15657_``
+``spare_c013_nor0``      NOR2x1        the kept value (``_15658_``, the QN)
+``spare_c075_flop``      SDFHx1        held copy, on ``ring_clk``
+``spare_c062_aoi``       AO22x1        the held copy's next value
+``spare_c062_inv0``      INVx1         the held copy's true value
+``spare_c013_nor1``      NOR2x1        the held copy outside a core reset
+``spare_c031_flop``      SDFHx1        core's copy, on ``clk``
+``spare_c031_aoi``       AO22x1        the core copy's next value
+``spare_c031_inv0``      INVx1         the core copy's true value
+``spare_c075_nor1``      NOR2x1        ``(address == CONTROL) & bit``
+``spare_c075_aoi``       AO22x1        read-back, OR into ``read_data[3]``
+=======================  ============  ===========================================
+
+Strip:
+
+=======================  ============  ===========================================
+spare                    cell          function
+=======================  ============  ===========================================
+``spare_c025_aoi``       AO22x1        the gated drop into the cut's load
+``spare_c005_nor1``      NOR2x1        ``other``, first gate (``_23865_``,
+                                       ``_23893_``)
+``spare_c005_nor0``      NOR2x1        ``other``, second gate (``_24780_``)
+``spare_c005_nand0``     NAND2x1       ``other``, last gate (``_24309_``)
+``spare_c056_flop``      SDFHx1        ``CONTROL`` bit 3, on ``ring_clk``
+``spare_c034_aoi``       AO22x1        the register's next value
+``spare_c056_inv0``      INVx1         write of ``CONTROL`` from ``_15657_``
+``spare_c056_nor0``      NOR2x1        the kept value (``_15658_``, the QN)
+``spare_c011_flop``      SDFHx1        held copy, on ``ring_clk``
+``spare_c011_aoi``       AO22x1        the held copy's next value
+``spare_c011_inv0``      INVx1         the held copy's true value
+``spare_c032_nor1``      NOR2x1        the held copy outside a core reset
+``spare_c032_flop``      SDFHx1        core's copy, on ``clk``
+``spare_c032_aoi``       AO22x1        the core copy's next value
+``spare_c032_inv0``      INVx1         the core copy's true value
+``spare_c032_buf``       BUFx4f        the core copy's QN to the AO22 of the cut
+``spare_c056_nor1``      NOR2x1        ``(address == CONTROL) & bit``
+``spare_c056_aoi``       AO22x1        read-back, OR into ``read_data[3]``
+=======================  ============  ===========================================
+
+Every cell is the kit's LVT cell of the cluster table (``_ASAP7_75t_L``). The
+patch tool simulates every patched net against its RTL function before it
+writes the edits, and the sign-off's equivalence check then compares the
+layout's netlist with the synthesized patched RTL.
+
+Rules of the change
+~~~~~~~~~~~~~~~~~~~
+
+Only connections and wires change. The edit script (``flow/eco2.tcl``) stops
+if any cell is added, removed or resized, or changes its master, place or
+orientation, and the sign-off configuration holds the same as goals
+(``cells_moved`` 0, cells added, removed and resized together 0, at most 60
+nets rerouted). The clock tree and the scan chains are unchanged, since a
+taken flop keeps its clock and scan pins. Unused spares stay on their ties.
+M1 and every layer below it must be identical to 1.3, because those
+masks are already made. The spare cells' pins are M1 shapes of the cells, so
+the new wires reach them through V1, and V1 is in every mask set of the
+change.
+
+The frozen check of the sign-off compares each layout with its 1.3 layout,
+with ``base_layers``, clock tree, ports, pins, pin order and outline kept and
+M1 and every layer above the mask set listed as held. Its M1 item counts each
+new V1 via (``VIA12``, whose lower enclosure lies on M1) as a change on M1,
+although no M1 shape changes. The project's layer comparison of the GDS
+(``make eco2-gds-layers``) finds M1 and every layer below it identical, so the
+item stands in ``signoff/pending`` as a tool row with that reason (design
+review R28).
+
+Mask set
+~~~~~~~~
+
+The touched nets are routed in a scratch copy of the edited layout in
+which every other net is held as fixed wiring (``flow/eco2_route.tcl``). Nets
+that lose a pin (the tie nets, the cut and ``read_data[3]``) lose their wires,
+and nets that only gain a pin keep theirs and get a branch. The flow tries
+top layers M5, M6 and M7 in that order and takes the first top whose route has
+no violation and changes no touched net above it against 1.3 (``eco2_splice.py
+--check``). A top below M5 is not tried.
+
+=======  ========  ================================  ==================================
+outline  top       mask set (new masks)              held
+=======  ========  ================================  ==================================
+base     M5        V1, M2, V2, M3, V3, M4, V4, M5    M1, V5, M6, V6, M7, V7, M8, V8, M9
+                   (8)
+strip    M7        V1, M2, V2, M3, V3, M4, V4, M5,   M1, V7, M8, V8, M9
+                   V5, M6, V6, M7 (12)
+=======  ========  ================================  ==================================
+
+Each step up adds a via and a metal mask. The base routed clean at M5 with no
+change above it, so it takes the smallest set that the flow tries. In the
+strip, M5 left one cut-spacing violation on V4, on the buffered core copy's
+net, after three calls with different seeds. M6 routed clean but added
+V6 and M7 shapes to four nets that keep their 1.3 wires, so it would have
+needed the M7 masks anyway. The run record *Late change 2 in the metal
+layers* keeps these runs.
+
+Both parts
+~~~~~~~~~~
+
+One 1.4 layout of each outline serves both parts, as 1.3 did. Each is signed
+off twice, with the same layout, netlist and GDS:
+
+==========================================  ===============  ======================
+run                                         limits           constraints, ``clk``
+==========================================  ===============  ======================
+``trumpeter_bpu-eco2-base`` and ``-strip``  1.0 GHz grade    ``constraints/1ghz``,
+                                                             1,000 ps
+``trumpeter_bpu-eco2-900mhz-base`` and      0.9 GHz part     ``constraints``,
+``-strip``                                                   1,111 ps
+==========================================  ===============  ======================
+
+The configurations are ``signoff/trumpeter_bpu-eco2.toml`` and
+``signoff/trumpeter_bpu-eco2-900mhz.toml``, with the design files
+``eco2/design.json`` and ``eco2/design-900mhz.json`` and the limits
+``signoff/trumpeter_bpu-eco2-OUTLINE.limits.toml`` and
+``signoff/trumpeter_bpu-eco2-900mhz-OUTLINE.limits.toml``. Both include the
+outline's generated crossing and frozen entries, and both compare equivalence
+with the synthesized patched RTL. Their verdicts are
+open only on the frozen check's M1 item, which ``signoff/pending`` holds as a tool row: 28 items passed in each run. Worst setup at SS is +64.8 ps (base) and +63.8 ps (strip) at 1.0 GHz, +175.8 and +174.8 ps at 0.9 GHz, each from ``be_train_valid`` to ``u_update.record``; worst hold is +7.4 ps (base, shift mode at FF, ``scan_in[1]`` to ``spare_c086_flop``) and +8.7 ps (strip, ``u_ftq.g_entry[2].entry[75]`` to ``g_entry[18].entry[74]``) at both clocks. These are the runs ``build/signoff/full-eco2-*`` of ``make eco2-signoff`` in the working folder; the release record gives the release run's.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+``make final LEVEL=eco2 OUTLINE=base`` (or ``strip``) builds 1.4 in
+``build/eco2-OUTLINE``. It starts only from a 1.3 rebuild that ``make
+tapeout-database`` accepts, maps the change onto the spares
+(``flow/eco2_patch.py``), edits the connections (``flow/eco2.tcl``), routes
+the touched nets (``flow/eco2_route.tcl``), splices their routes into the
+layout (``flow/eco2_splice.py``) and times it at every corner
+(``flow/eco2_final.tcl``). The reference of the equivalence check is a copy
+of the frozen sources with late change 1's and late change 2's patches
+applied, in ``build/eco2/src``, synthesized with the frozen script and the
+grade's constraints (``make eco2-synth``). ``make eco2-signoff OUTLINE=...
+PART=1ghz`` (or ``900mhz``) runs one sign-off with the layout's own checks,
+and ``make signoff`` runs all four beside those of the earlier releases.

@@ -869,3 +869,191 @@ cone. What the spares do need is checked on the layout:
 The spares are not in the bench's coverage or mutants, which judge the RTL,
 and no test drives a spare gate: a fix that takes one is checked when it is
 made, by its own equivalence and simulation.
+
+Release 1.4: the filter switch
+------------------------------
+
+Release 1.4 adds ``CONTROL.filter_disable``. Its bench is 1.1's with
+``eco2/bench.patch`` on top, and the sign-off runs it on the patched copy at
+1.0 ns (``signoff/trumpeter_bpu-eco2.toml``). The bench's configuration model
+now carries the bit. A missed reply of the current epoch is judged by every
+value that the core's copy may have held when the reply was decided: when
+every such value is 0 the filter must drop a recent line, when every one is 1
+the line must be asked for again (unless it already waits or the places are
+full), and in between both are accepted. With the bit at 1 a request may
+also repeat a line whose reply came up to 8 cycles before that line's last
+request left, because the reply may have been decided after that request.
+
+New sub-tests
+~~~~~~~~~~~~~
+
+In these sub-tests the loop's lines miss in the instruction cache and stay
+missing, and fetch takes one block in four cycles, so that the replies of one
+line of a 20-line loop come more than 64 cycles apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - run
+     - sub-test
+     - what it does
+   * - ``ring``
+     - ``filter_register``
+     - ``CONTROL`` writes of 0x08, 0xf8 and 0x0b read back as 0x08, 0x08 and
+       0x0b, and 0x03 after a ring reset
+   * - ``prefetch``
+     - ``filter_prefetch_off``
+     - with ``CONTROL`` 0x09 (prefetch off, switch set) no probe in 600
+       cycles, and probes again once 0x0b is written
+   * - ``prefetch``
+     - ``filter_skip``
+     - the switch set through a core reset: every line of the loop is asked
+       for on every pass (at least 6 times in six passes), none once it is
+       cleared, which proves that the requests made with it set were written
+       into the filter; with credits held the requests stop at exactly
+       ``L2_CREDITS`` (15)
+   * - ``prefetch``
+     - ``filter_places``
+     - with the switch at 0 and at 1 and no credit held, three and then seven
+       lines missed on every pass; a line that already waits is not taken
+       twice, a miss that finds the places full is dropped, and the kept
+       lines are asked for in their order once credits return (14 lines)
+   * - ``prefetch``
+     - ``filter_live``
+     - the switch turned over eight times while replies flow, every line of
+       the loop among the last 32 requested; in reply order the outcome must
+       change once, in the direction of the write, between the data byte and
+       the write bound (the first reply on the new setting came 6 to 24
+       cycles after the data byte)
+   * - ``prefetch``
+     - ``filter_ring_reset``
+     - a ring reset with the switch set returns ``CONTROL`` to 0x03 and the
+       core's copy to 0, so the loop's lines, all just asked for, are not
+       asked again
+   * - ``prefetch``
+     - ``filter_reset_in_ring_reset``
+     - a core reset inside a long ring reset, with the switch set before
+       both; only the core reset can clear the core's copy, so each of the
+       20 lines is asked for once, when the emptied filter first misses it
+   * - ``fills``
+     - ``switch_refill_miss``
+     - a refill lookup that misses in the L1 with ``l2_disable`` set: the
+       awaited fill's beat is sent behind 4 to 11 beats of the line's
+       partner, so that the partner's next beat takes the lookup cycle and
+       way 0 of the set; 6 of the 8 steps missed in the L1, and each was
+       queued with source 3, never as a second ``miss`` entry
+
+``switch_refill_miss`` closes the gap that release 1.1 left in `What is not
+checked`_, which had sent the partner's fill after the awaited fill and never
+got a refill lookup to miss.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - check
+     - result
+   * - bench of ``signoff/trumpeter_bpu-eco2.toml`` (``--only
+       design,bench``)
+     - all 12 runs ``BENCH PASS`` at 1.0 ns in about 8.5 s of simulation;
+       figures as in 1.2 (hit 1, taken 2, probe 1, resume 4, 97% at 72
+       training records per 100 blocks, 40,139 cycles)
+   * - coverage of the same configuration
+     - lines 735 of 735 and branches 316 of 316 (100%)
+   * - mutants of the same configuration
+     - 29 of 30 over all modules (bar 26) and 18 of 20 in control logic (bar
+       14), survivors 7, 101 and 103 as in 1.2; the one mutant drawn in the
+       new logic, 107 (``filter_drop`` stuck at 0), is caught by
+       ``redirects``
+   * - own mutants (``make eco2-mutants``)
+     - 13 of 13 killed, see below
+   * - gate simulation, equivalence and the rest of the four 1.4 runs
+     - bench 16 of 16, gate simulation 24 of 24, equiv 6 of 6, rtl 6 of 6 and crossings 8 of 8 in each of the four runs (``build/signoff/full-eco2-*``)
+
+Own mutants
+~~~~~~~~~~~
+
+The sign-off's draw put one mutant in the new logic, so ``make eco2-mutants``
+applies 13 faults of our own to the patched RTL (``tests/cases/eco2_mutant_*.patch``).
+Each patch names the bench runs that must kill it, those runs must first pass
+on the patched RTL, and a run that gives neither ``BENCH PASS`` nor ``BENCH
+FAIL`` counts as unjudged, not as a kill. ``make eco2-mutants-case`` checks the
+judgement itself: a patch that changes only a comment must be reported as a
+survivor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - mutant
+     - fault
+     - killed by
+   * - ``bit_ignored``
+     - the bit is ignored, so a recent line is dropped whatever it says
+     - ``prefetch``
+   * - ``bit_inverted``
+     - the filter drops lines only while the bit is 1
+     - ``prefetch``
+   * - ``filter_not_written``
+     - requests made with the bit at 1 are not written into the filter
+     - ``prefetch``
+   * - ``late_copy``
+     - the scanner takes the bit 48 cycles after the core's copy changes
+     - ``prefetch``
+   * - ``free_credit``
+     - a request made with the bit at 1 consumes no credit
+     - ``prefetch``
+   * - ``probe_prefetch_off``
+     - probes go on with ``prefetch`` 0 while the bit is 1
+     - ``prefetch``
+   * - ``places_overflow``
+     - with the bit at 1 a miss is queued although the four places are full
+     - ``prefetch``
+   * - ``waiting_twice``
+     - with the bit at 1 a line that already waits is queued again
+     - ``prefetch``
+   * - ``core_copy_kept``
+     - a core reset leaves the core's copy as it was
+     - ``prefetch``, sub-test ``filter_reset_in_ring_reset``
+   * - ``readback_lost``
+     - bit 3 is written but reads back as 0
+     - ``ring``
+   * - ``write_bit2``
+     - the bit is written from bit 2 of the data byte
+     - ``ring``
+   * - ``reset_value``
+     - the ring reset sets the bit to 1
+     - ``ring``
+   * - ``refill_second_miss``
+     - a refill lookup that misses in the L1 with ``l2_disable`` set is
+       queued as a second ``miss`` entry
+     - ``fills``
+
+The layout's own checks of the change (the 1.4 census, the layer comparison
+of the GDS and the route check) are described in *Trumpeter-BPU
+specification*, section Late change 2, and their runs in the run record *Late
+change 2 in the metal layers*.
+
+Weaknesses
+~~~~~~~~~~
+
+* The exact cycle in which the core's copy changes is not seen from outside.
+  The bench accepts either outcome for replies decided between the write's
+  data byte and the write bound, so a copy that changes a little late but
+  inside the bound passes. ``late_copy`` shows that a delay of 48 cycles is
+  caught.
+* A core's copy that the core reset does not clear shows only when a core
+  reset falls inside a long ring reset, since otherwise the next handshake
+  round restores it at once. ``filter_reset_in_ring_reset`` is the one case
+  that sees it.
+* ``filter_places`` assumes that no redirect comes during the test.
+* The general checks are looser than before. A reply that came up to 8
+  cycles before a request of its line may ask for the line once more while
+  the bit is 1, so one extra request of that kind passes.
+* The ``stress`` run is that of 1.1, and no phase was added for the switch.
+* The refill case still hits the L1 with 4 or 5 partner beats ahead, so only
+  6 of its 8 steps reach the missing refill lookup.

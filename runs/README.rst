@@ -40,11 +40,16 @@ Records:
   placement, the layouts with and without spares, the census and the first
   sign-off of both 1.3 outlines
 - ``release_1.3.rst``: the release run of release 1.3, all eight runs
+- ``eco2.rst``: release 1.4, late change 2 in metal only on both 1.3
+  databases: the patch, the routing of the touched nets, the placement of the
+  gated drop and the sign-off of the four 1.4 runs
 
 ``signoff.csv`` holds the figures of the last full sign-off run of each
 outline, of each outline's ECO (``trumpeter_bpu-eco1-base`` and ``-strip``)
 of each grade layout (``trumpeter_bpu-1ghz-base`` and ``-strip``) and of each
-1.3 layout (``trumpeter_bpu-spares-base`` and ``-strip``), written by the
+1.3 layout (``trumpeter_bpu-spares-base`` and ``-strip``) and of each 1.4
+run (``trumpeter_bpu-eco2-base``, ``-strip``, ``-900mhz-base`` and
+``-900mhz-strip``), written by the
 sign-off command's ``--record``. Runs named
 ``*-signoff`` are the layout that run judged; its own figures are in the row
 ``signoff-base`` (run 6) and ``signoff-base-7`` (run 7, which passed), from
@@ -61,3 +66,8 @@ the spare stage's runs of ``spares.rst`` (placement, and the router's final
 report of the run kept), and ``try-spares-*`` the first sign-offs of the 1.3
 layouts, which failed only their record, and ``release-spares-*-37b65c1``
 those of the release run of release 1.3, which passed.
+Rows ``eco2a-*``, ``eco2b-*`` and ``eco2c-*`` are the runs of the metal-only
+change of ``eco2.rst``: routes of the touched nets with a top layer (the
+router's violations), and the flow's timing of the spliced layout (``final``);
+``try-eco2-*`` are the first sign-offs of the 1.4 layouts at 1.0 GHz, which
+were open only on the frozen check's M1 item.

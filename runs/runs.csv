@@ -65,3 +65,13 @@ try-spares-base,sign-off,65.0,0.0,7.5,,0,6476.6,39270
 try-spares-strip,sign-off,65.5,0.0,8.7,,0,6512.9,39750
 release-spares-base-37b65c1,sign-off,65.0,0.0,7.5,,0,6476.6,39270
 release-spares-strip-37b65c1,sign-off,65.5,0.0,8.7,,0,6512.9,39750
+eco2a-base-m5,eco2-route,,,,,1,,
+eco2a-base-m6,eco2-route,,,,,0,,
+eco2a-base-m7,eco2-route,,,,,0,,
+eco2b-base,final,-1.6,-1.6,10.1,,0,,
+eco2c-base,final,67.2,0.0,10.1,,0,,
+eco2c-strip-m5,eco2-route,,,,,1,,
+eco2c-strip-m6,eco2-route,,,,,0,,
+eco2c-strip,final,57.8,0.0,10.1,,0,,
+try-eco2-base,sign-off,64.8,0.0,7.4,,0,6476.6,39270
+try-eco2-strip,sign-off,63.8,0.0,8.7,,0,6512.9,39750

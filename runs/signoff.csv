@@ -103,6 +103,94 @@ trumpeter_bpu-eco1-strip,setup_slack_ns,0.132407
 trumpeter_bpu-eco1-strip,synth_cells,25632
 trumpeter_bpu-eco1-strip,timed_endpoints,42916
 trumpeter_bpu-eco1-strip,wire_length_um,494328
+trumpeter_bpu-eco2-900mhz-base,bench_cycles,40053
+trumpeter_bpu-eco2-900mhz-base,bench_hit_block_interval,1
+trumpeter_bpu-eco2-900mhz-base,bench_l2_resume_cycles,4
+trumpeter_bpu-eco2-900mhz-base,bench_probe_interval,1
+trumpeter_bpu-eco2-900mhz-base,bench_taken_block_interval,2
+trumpeter_bpu-eco2-900mhz-base,bench_trained_block_rate_pct,97
+trumpeter_bpu-eco2-900mhz-base,bench_training_records_per_100_blocks,72
+trumpeter_bpu-eco2-900mhz-base,cell_area_um2,6476.63
+trumpeter_bpu-eco2-900mhz-base,core_area_um2,44403.6
+trumpeter_bpu-eco2-900mhz-base,die_area_um2,46293.4
+trumpeter_bpu-eco2-900mhz-base,eco2_cells_changed,0
+trumpeter_bpu-eco2-900mhz-base,eco2_nets_rerouted,42
+trumpeter_bpu-eco2-900mhz-base,excepted_endpoints,1528
+trumpeter_bpu-eco2-900mhz-base,exceptions,16
+trumpeter_bpu-eco2-900mhz-base,hold_slack_ns,0.007361
+trumpeter_bpu-eco2-900mhz-base,max_delays_ns,1.111
+trumpeter_bpu-eco2-900mhz-base,period_ns,1.111
+trumpeter_bpu-eco2-900mhz-base,power_mw,78.6012
+trumpeter_bpu-eco2-900mhz-base,setup_slack_ns,0.175786
+trumpeter_bpu-eco2-900mhz-base,synth_cells,25252
+trumpeter_bpu-eco2-900mhz-base,timed_endpoints,43124
+trumpeter_bpu-eco2-900mhz-base,wire_length_um,483321
+trumpeter_bpu-eco2-900mhz-strip,bench_cycles,40053
+trumpeter_bpu-eco2-900mhz-strip,bench_hit_block_interval,1
+trumpeter_bpu-eco2-900mhz-strip,bench_l2_resume_cycles,4
+trumpeter_bpu-eco2-900mhz-strip,bench_probe_interval,1
+trumpeter_bpu-eco2-900mhz-strip,bench_taken_block_interval,2
+trumpeter_bpu-eco2-900mhz-strip,bench_trained_block_rate_pct,97
+trumpeter_bpu-eco2-900mhz-strip,bench_training_records_per_100_blocks,72
+trumpeter_bpu-eco2-900mhz-strip,cell_area_um2,6512.87
+trumpeter_bpu-eco2-900mhz-strip,core_area_um2,39581.8
+trumpeter_bpu-eco2-900mhz-strip,die_area_um2,41393.4
+trumpeter_bpu-eco2-900mhz-strip,eco2_cells_changed,0
+trumpeter_bpu-eco2-900mhz-strip,eco2_nets_rerouted,43
+trumpeter_bpu-eco2-900mhz-strip,excepted_endpoints,1528
+trumpeter_bpu-eco2-900mhz-strip,exceptions,16
+trumpeter_bpu-eco2-900mhz-strip,hold_slack_ns,0.008692
+trumpeter_bpu-eco2-900mhz-strip,max_delays_ns,1.111
+trumpeter_bpu-eco2-900mhz-strip,period_ns,1.111
+trumpeter_bpu-eco2-900mhz-strip,power_mw,79.035
+trumpeter_bpu-eco2-900mhz-strip,setup_slack_ns,0.174805
+trumpeter_bpu-eco2-900mhz-strip,synth_cells,25252
+trumpeter_bpu-eco2-900mhz-strip,timed_endpoints,43100
+trumpeter_bpu-eco2-900mhz-strip,wire_length_um,497353
+trumpeter_bpu-eco2-base,bench_cycles,40139
+trumpeter_bpu-eco2-base,bench_hit_block_interval,1
+trumpeter_bpu-eco2-base,bench_l2_resume_cycles,4
+trumpeter_bpu-eco2-base,bench_probe_interval,1
+trumpeter_bpu-eco2-base,bench_taken_block_interval,2
+trumpeter_bpu-eco2-base,bench_trained_block_rate_pct,97
+trumpeter_bpu-eco2-base,bench_training_records_per_100_blocks,72
+trumpeter_bpu-eco2-base,cell_area_um2,6476.63
+trumpeter_bpu-eco2-base,core_area_um2,44403.6
+trumpeter_bpu-eco2-base,die_area_um2,46293.4
+trumpeter_bpu-eco2-base,eco2_cells_changed,0
+trumpeter_bpu-eco2-base,eco2_nets_rerouted,42
+trumpeter_bpu-eco2-base,excepted_endpoints,1528
+trumpeter_bpu-eco2-base,exceptions,16
+trumpeter_bpu-eco2-base,hold_slack_ns,0.007361
+trumpeter_bpu-eco2-base,max_delays_ns,1
+trumpeter_bpu-eco2-base,period_ns,1
+trumpeter_bpu-eco2-base,power_mw,87.0896
+trumpeter_bpu-eco2-base,setup_slack_ns,0.064786
+trumpeter_bpu-eco2-base,synth_cells,25252
+trumpeter_bpu-eco2-base,timed_endpoints,43124
+trumpeter_bpu-eco2-base,wire_length_um,483321
+trumpeter_bpu-eco2-strip,bench_cycles,40139
+trumpeter_bpu-eco2-strip,bench_hit_block_interval,1
+trumpeter_bpu-eco2-strip,bench_l2_resume_cycles,4
+trumpeter_bpu-eco2-strip,bench_probe_interval,1
+trumpeter_bpu-eco2-strip,bench_taken_block_interval,2
+trumpeter_bpu-eco2-strip,bench_trained_block_rate_pct,97
+trumpeter_bpu-eco2-strip,bench_training_records_per_100_blocks,72
+trumpeter_bpu-eco2-strip,cell_area_um2,6512.87
+trumpeter_bpu-eco2-strip,core_area_um2,39581.8
+trumpeter_bpu-eco2-strip,die_area_um2,41393.4
+trumpeter_bpu-eco2-strip,eco2_cells_changed,0
+trumpeter_bpu-eco2-strip,eco2_nets_rerouted,43
+trumpeter_bpu-eco2-strip,excepted_endpoints,1528
+trumpeter_bpu-eco2-strip,exceptions,16
+trumpeter_bpu-eco2-strip,hold_slack_ns,0.008692
+trumpeter_bpu-eco2-strip,max_delays_ns,1
+trumpeter_bpu-eco2-strip,period_ns,1
+trumpeter_bpu-eco2-strip,power_mw,87.5699
+trumpeter_bpu-eco2-strip,setup_slack_ns,0.063805
+trumpeter_bpu-eco2-strip,synth_cells,25252
+trumpeter_bpu-eco2-strip,timed_endpoints,43100
+trumpeter_bpu-eco2-strip,wire_length_um,497353
 trumpeter_bpu-spares-base,bench_cycles,40139
 trumpeter_bpu-spares-base,bench_hit_block_interval,1
 trumpeter_bpu-spares-base,bench_l2_resume_cycles,4

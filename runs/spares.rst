@@ -204,3 +204,227 @@ uncertainty, 2.1 ps less than 1.2's worst. The flow repairs hold to 10 ps in
 its own timing, and sign-off reads 2 to 3 ps less, as in 1.2. We did not
 change the hold margin for it (grade run 2 showed what a larger margin costs
 in the strip).
+
+Timing and Vt mix of the 1.3 layouts
+------------------------------------
+
+Two figures of 1.3 moved against 1.2 by more than the spare stage explains.
+The strip's SLVT cells rose from 647 (1.7%) to 1,752 (4.5% of its 38,682
+cells without spares), and the base's worst setup in the sign-off above fell
+from +101.4 to +65.0 ps at a new worst end, ``be_train_valid`` to
+``u_update.record[17]``, while the strip's rose from +52.0 to +65.5 ps. We traced both in the saved
+layouts and built nothing again. ``build/1ghz-OUTLINE`` holds 1.2 and
+``build/spares-OUTLINE`` holds 1.3, and the netlists and DEFs of all four
+equal the layout record of commit 37b65c1 (``runs/layouts.sha256``). Cells
+were counted in each stage's netlist (``placed.v``, ``cts.v``, ``route.v``,
+``final.v``) and database, and paths were timed with the layout tool on one
+thread as ``flow/report.tcl`` times them (``final.odb`` with its
+``final.spef``, ``constraints/1ghz/func.sdc``, SS for setup and FF for
+hold). The scripts that made these counts are not kept in the repository.
+
+Where the SLVT cells come from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SLVT cells in the netlist after each stage:
+
+============================  ================  ================
+stage                         base 1.2 / 1.3    strip 1.2 / 1.3
+============================  ================  ================
+synthesis                     406 / 406         406 / 406
+placement                     1,851 / 1,851     2,061 / 2,061
+clock tree                    120 / 78          96 / 70
+route                         684 / 598         647 / 1,752
+final (after the ECO round)   684 / 598         647 / 1,752
+============================  ================  ================
+
+The clock-tree stage turns nearly all of placement's SLVT cells back to LVT,
+and the repair on global routes in the route stage makes the final mix. In
+the strip that repair counted 1,024 Vt changes, against 683 in 1.2
+(``route.log``). The 1,105 extra SLVT cells are 566 synthesized gates, 499
+buffers of the placer and the repair (``rebuffer*``), 26 ``remap*`` cells and
+14 hold and slew buffers. We counted each with the module whose flops or
+macro pins its fan-out cone reaches most often, and by region of the strip:
+
+==========================================  =====  =====
+logic that the SLVT cells feed (strip)      1.2    1.3
+==========================================  =====  =====
+prefetch scanner (``u_scanner``)            69     465
+lookup (``u_lookup``)                       313    484
+SRAM arbiter (``u_arbiter``)                60     219
+inputs of the macros (L1, L2, counters)     57     207
+L2 lookup (``u_l2_lookup``)                 91     186
+queue (``u_ftq``)                           19     134
+others                                      38     57
+==========================================  =====  =====
+
+==========================================  =====  =====
+region of the strip                         1.2    1.3
+==========================================  =====  =====
+between the macro rows                      204    597
+L1 row channels                             231    426
+east region                                 68     325
+L2 row channels                             78     230
+south band                                  63     151
+west and north bands                        3      23
+==========================================  =====  =====
+
+The scanner's 465 lie mostly between the macro rows (221) and in the east
+region (138). They drive the compare of the missed line against the 32 lines
+of the recent-request filter, which stand in the west half of the die, and
+the accept into the four waiting places. The queue's stand in the east
+region.
+
+The clusters did not cause them locally. Of the 1,752 SLVT cells, 211
+(12.0%) lie within 2.16 um of a cluster's cells, the same share as all cells
+of the strip (12.0%), and 83 of 1.2's 647 (12.8%) stood in the same places.
+Nor did the clusters push cells apart. After placement, 26,811 of the
+28,040 synthesized cells and placer buffers of the strip stand exactly where
+they stood in 1.2, and 134 moved by more than 0.5 um, the farthest by
+1.35 um (base: 27,003 of 28,264, 180, 2.86 um). The Vt changes are not
+upsizes on paths that the clusters lengthened.
+
+Why the route stage had more to repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock-tree stage ends with setup and hold repair in shift (*Back end of
+the base outline*, section Shift mode in the flow). In shift the clocks run
+at 10 ns and ``scan_en`` is held at 1, so the functional paths into the D
+pins have nanoseconds of slack there or are not timed at all, and that pass
+resizes and buffers the functional logic freely. We timed the saved
+clock-tree databases (``cts.odb``) in function at SS, once on placement
+estimates as the stage's own repair saw them, and once on global routes made
+in memory, as the route stage's repair sees them (nothing was written). The
+global-route figures match the first row of the repair in ``route.log`` to
+within 0.01 ps:
+
+=============================================  ================  ================
+functional setup at SS                         base 1.2 / 1.3    strip 1.2 / 1.3
+=============================================  ================  ================
+after the stage's functional pass              +11.4 / +23.9 ps  +16.2 / +10.8 ps
+(``cts_timing.txt``)
+saved database, placement estimates            -148.2 / -294.2   -501.3 / -586.3
+total negative slack (ns)                      -36.8 / -72.8     -111.9 / -185.0
+saved database, global routes (``route.log``)  -182.9 / -316.8   -566.7 / -657.0
+total negative slack (ns), failing ends        -49.6 / -86.4,    -135.6 / -226.4,
+                                               612 / 786         861 / 1,084
+Vt changes of the route stage's repair         457 / 430         683 / 1,024
+=============================================  ================  ================
+
+So in both releases the shift pass undoes much of the functional repair, and
+the route stage redoes it. In the 1.3 strip it undid more, in two cones.
+Before the route stage's repair, on global routes (failing ends, total
+negative slack, worst end):
+
+=====================================  =========================  =========================
+ends                                   strip 1.2                  strip 1.3
+=====================================  =========================  =========================
+scanner's waiting places (168 flops)   168, -8.2 ns, -68.4 ps     168, -73.1 ns, -462.2 ps
+inputs of L2 ways 0 and 1              47, -9.1 ns, -480.2 ps     186, -56.2 ns, -657.0 ps
+inputs of the L1 row's macros          220, -44.9 ns, -566.7 ps   161, -16.5 ns, -295.6 ps
+all other ends                         427, -73.4 ns, -511.0 ps   568, -80.6 ns, -441.8 ps
+=====================================  =========================  =========================
+
+Our global routes come before the stage's electrical repair, which resized
+11 and 14 cells and added 9 and 14 buffers, so the totals differ from the
+log's by one end.
+
+The worst waiting place of 1.3 shows the mechanism.
+``u_scanner.missed_line[23]`` drives a local gate, the scan input of
+``u_l2_lookup.c_context[38]`` and a 140 um branch to the filter compare in
+the west. The shift pass, which times only the scan connection, put that
+branch behind six ``HB1xp67`` delay cells (``rebuffer12458`` to
+``rebuffer12463``), and on global routes the path to
+``u_scanner.waiting_line[3][4]`` missed by 462.2 ps. The route stage made the
+six cells ``BUFx3`` SLVT. In 1.2 the same branch of the filter compare kept
+the placer's ``INVx3``, ``INVx1`` and ``BUFx4``, and the worst waiting place
+missed by 68.4 ps. The worst end on the inputs of L2 way 0 is alike. Its
+path from the arbiter's ``init_busy`` flop runs through eleven ``HB1xp67``
+cells in 1.3, where 1.2 has inverters.
+
+The spares change what the shift pass sees. The spare flops join the chains,
+which are stitched by location, so the core chains grow from 505 or 506 to
+509 or 510 flops, and 1,059 flops of the strip (627 of the base) get another
+scan predecessor. The shift pass then buffered other nets, 319 in the strip
+against 187 in 1.2 (``cts.log``). With the spare flops as sinks the clock tree
+also differs. Its mean arrival at the flops, the reference of the port
+budgets, is 296.9 ps in the 1.3 strip against 272.2 ps in 1.2 (SS,
+``final_worst_func.txt``).
+
+The new worst path of the base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the routed 1.3 base (``build/spares-base/final_worst_func.txt``)::
+
+                        600.0  862.0 v input external delay
+     1    0.5    8.5    1.3  863.2 v be_train_valid (in)
+     1    1.1   19.0   26.5  889.7 v input5224/Y (HB1xp67_ASAP7_75t_L)
+     5   14.0   28.0   31.5  921.2 v _35508_/Y (AND2x6_ASAP7_75t_SL)
+     2    8.0   24.6   22.1  943.3 ^ rebuffer1510/Y (INVx6_ASAP7_75t_L)
+    45   24.7   45.0   22.5  965.8 v rebuffer1511/Y (INVx6_ASAP7_75t_L)
+     1    0.4   14.8   53.4 1019.2 v _35587_/Y (AO32x1_ASAP7_75t_L)
+     1    0.5   11.7   23.8 1043.0 v hold7034/Y (HB1xp67_ASAP7_75t_L)
+     1    0.5   12.5   23.4 1066.5 v hold15380/Y (HB1xp67_ASAP7_75t_L)
+     1    0.6   17.8   39.7 1106.1 v hold13761/Y (HB2xp67_ASAP7_75t_L)
+                              67.2   slack (MET)
+
+``be_train_valid`` enters at the south edge (x = 143 um), and the load
+enable of the training record runs through an AND and an inverter tree to
+the record's 91 flops along the bottom rows (x = 99 to 142 um, y = 2.3 to
+4.7 um). The D input of 90 of them comes from an AO32 mux of the enable,
+the record field and the flop's own output. The same end in the 1.2 base,
+timed the same way (the flow's report lists only the five worst ends of each
+group), against 1.3:
+
+==================================  ======================  ======================
+part of the path (SS)               1.2 base (ps)           1.3 base (ps)
+==================================  ======================  ======================
+port reference (mean clock)         280.1                   262.0
+port and ``input5224``              19.1 (``BUFx3``, SLVT)  27.7 (``HB1xp67``)
+``_35508_`` (``AND2x6``, SLVT)      28.3                    31.5
+enable inverters                    35.9 (one ``INVx4``,    44.6 (two ``INVx6``,
+                                    SLVT)                   LVT)
+enable mux ``_35587_``              46.6                    53.4
+delay cells after the mux           44.3 (two)              87.0 (three)
+capture clock at the flop           227.7                   225.4
+setup time                          23.1                    17.0
+slack                               +115.3                  +67.2
+==================================  ======================  ======================
+
+The sign-off timer gives the 1.3 path 2.2 ps less (+65.0 ps). The cells and
+wires are those of 1.2. None of the record's flops moved at placement, the
+cells of this path that 1.2 also has lie within 0.9 um of their 1.2 places,
+the two nets of the enable tree that reach the record are 50.3 and 49.3 um
+long (53.1 and 49.9 um in 1.2), and the nearest cluster is 10.7 um from
+``u_update.record[17]``. The path is 70 ps slower in three places: 42.7 ps
+in the delay cells after the mux, 20.5 ps in the port buffer and the enable
+tree, which the route stage's repair sized only as far as its target on
+global routes needed, and 6.8 ps in the mux. The earlier port reference gives
+18.1 ps back.
+
+The delay cells come from hold repair of the record field's inputs
+(``be_train_data``, input delay 0). In 1.2 it padded both sides of the mux,
+91 delay cells on the data side and 156 after the mux, and in 1.3 it put 218
+after the mux and 17 on the data side. Only the cells after the mux lie on
+the enable's path. At ``u_update.record[17]`` at FF the padding is the same
+in both (38.5 ps, of which 18.4 ps on the data side, against 37.7 ps), but
+all of 1.3's sits after the mux. The hold need itself grew a little with the
+new clock tree. At FF the record flop's clock stands 25.6 ps after the port
+reference in 1.3 (159.7 against 134.1 ps) and 19.4 ps in 1.2 (162.0 against
+142.6 ps). The spares reach this path only through that tree, which has
+the spare flops among its sinks, and through the repairs that follow it.
+They moved none of its cells.
+
+Left open
+~~~~~~~~~
+
+We ran no stage again. That the spare flops in the chains set off the larger
+shift-pass damage in the strip rests on the saved databases, not on a run of
+1.3 without them. Nor did we find why the hold repair chose the shared side
+of the record's muxes in the 1.3 base. The shift pass's damage to functional
+timing is in the 1.2 layouts as well (the earlier ones were not checked). The
+route stage repairs it every time, but it makes the Vt mix and the worst
+ends depend on the scan order, and a flow that repairs shift without
+resizing functional logic would avoid it. At FF ``u_update.record[17]``
+keeps 23.1 ps of hold in 1.3 (28.9 ps in 1.2), 13 ps over the repair's
+margin, so one of its three delay cells is not needed on the final
+extraction. Release 1.4 keeps the 1.3 cells and so keeps this path.
