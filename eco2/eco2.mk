@@ -51,13 +51,23 @@ ECO2_CONSTRAINTS := constraints/$(GRADE)
 eco2-patch: $(ECO2_LAYOUT)/patch.tcl
 eco2-final: $(ECO2_LAYOUT)/final.gds
 
-$(ECO2_LAYOUT)/patch.sha: FORCE
+# The list of the 1.3 layout's spares, written by its census into this folder,
+# since the 1.3 sign-off that also writes it may not have run yet
+$(ECO2_LAYOUT)/start.sha: FORCE
 	$(MAKE) --no-print-directory tapeout-database OUTLINE=$(OUTLINE) LEVEL=
-	$(call inputs,$(ECO2_START)/final.v $(ECO2_START)/final.def $(ECO2_START)/spares.tsv flow/eco2_patch.py \
+	$(call inputs,$(ECO2_START)/final.def $(ECO2_START)/final.odb $(ECO2_START)/floorplan.log flow/checks/spares.tcl,)
+
+$(ECO2_LAYOUT)/start_spares.tsv: $(ECO2_LAYOUT)/start.sha
+	LAYOUT_DB=$(ECO2_START)/final.odb SPARE_LIST=$@ OUTLINE=$(OUTLINE) NETLIST_AREA=$$(awk '/^floorplan /{for (i = 1; i < NF; i++) \
+	  if ($$i == "cells") print $$(i + 1)}' $(ECO2_START)/floorplan.log) $(LAYOUT_QUERY) flow/checks/spares.tcl \
+	  > $(ECO2_LAYOUT)/start_census.log 2>&1 || { grep MISS $(ECO2_LAYOUT)/start_census.log | head; rm -f $@; exit 1; }
+
+$(ECO2_LAYOUT)/patch.sha: $(ECO2_LAYOUT)/start_spares.tsv FORCE
+	$(call inputs,$(ECO2_START)/final.v $(ECO2_START)/final.def $(ECO2_LAYOUT)/start_spares.tsv flow/eco2_patch.py \
 	  tests/scan/cell_models.py,)
 
 $(ECO2_LAYOUT)/patch.tcl: $(ECO2_LAYOUT)/patch.sha
-	python3 flow/eco2_patch.py $(ECO2_START)/final.v $(ECO2_START)/final.def $(ECO2_START)/spares.tsv $(ECO2_LAYOUT) \
+	python3 flow/eco2_patch.py $(ECO2_START)/final.v $(ECO2_START)/final.def $(ECO2_LAYOUT)/start_spares.tsv $(ECO2_LAYOUT) \
 	  $(CELL_LIBERTY) > $(ECO2_LAYOUT)/patch.log 2>&1 || { tail -5 $(ECO2_LAYOUT)/patch.log; exit 1; }
 	grep -h '^cut\|^other terms\|^core copy\|^spares taken\|^simulation\|^edits' $(ECO2_LAYOUT)/patch.log
 
