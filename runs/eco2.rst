@@ -204,6 +204,15 @@ every item but one: its M1 item counts each new V1 via (``VIA12``) as a
 change of M1. The layer comparison of the GDS finds M1 identical to 1.3, so the
 item stands in ``signoff/pending`` with a ``tool:`` reason.
 
+A release run of the base at 1.0 GHz in the working folder
+(``signoff run signoff/trumpeter_bpu-eco2.toml -D outline=base --release``,
+``build/signoff/wf-release-eco2-base``) ended::
+
+    SIGNOFF FAIL trumpeter_bpu-eco2-base (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+
+since a release run allows nothing open: the frozen check's M1 item fails
+there. The other three 1.4 release runs were not made.
+
 Left open
 ---------
 

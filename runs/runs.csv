@@ -75,3 +75,5 @@ eco2c-strip-m6,eco2-route,,,,,0,,
 eco2c-strip,final,57.8,0.0,10.1,,0,,
 try-eco2-base,sign-off,64.8,0.0,7.4,,0,6476.6,39270
 try-eco2-strip,sign-off,63.8,0.0,8.7,,0,6512.9,39750
+release-eco2-base-1cf24f1,sign-off,64.8,0.0,7.4,,0,6476.6,39270
+release-eco2-strip-1cf24f1,sign-off,63.8,0.0,8.7,,0,6512.9,39750
