@@ -700,7 +700,7 @@ Liberty models and the SDC follow the part's clock, and the 0.9 GHz SDC
 bounds the crossings and the asynchronous inputs to 1,111 ps.
 
 The sign-off figures of 1.4 are
-open only on the frozen check's M1 item, which ``signoff/pending`` holds as a tool row: 28 items passed in each run. Worst setup at SS is +64.8 ps (base) and +63.8 ps (strip) at 1.0 GHz, +175.8 and +174.8 ps at 0.9 GHz, each from ``be_train_valid`` to ``u_update.record``; worst hold is +7.4 ps (base, shift mode at FF, ``scan_in[1]`` to ``spare_c086_flop``) and +8.7 ps (strip, ``u_ftq.g_entry[2].entry[75]`` to ``g_entry[18].entry[74]``) at both clocks. These are the runs ``build/signoff/full-eco2-*`` of ``make eco2-signoff`` in the working folder; the release record gives the release run's.
+open only on the frozen check's M1 item, which ``signoff/pending`` holds as a tool row: 28 items passed in each run. Worst setup at SS is +64.8 ps (base) and +63.8 ps (strip) at 1.0 GHz, +175.8 and +174.8 ps at 0.9 GHz, each from ``be_train_valid`` to ``u_update.record``; worst hold is +7.4 ps (base, shift mode at FF, ``scan_in[1]`` to ``spare_c086_flop``) and +8.7 ps (strip, ``u_ftq.g_entry[2].entry[75]`` to ``g_entry[18].entry[74]``) at both clocks. The release run of ``make signoff`` from a clean clone of commit 1ce43fb gave these figures (*Release 1.4* run record); the runs of ``make eco2-signoff`` in the working folder on the same layouts gave the same.
 The reset removal figures of 1.4 (see Clocks and resets) are
 at SS, TT and FF: base ``rst_n`` -37.3, -34.1 and -31.3 ps, ``ring_rst_n`` -36.5, -30.1 and -25.6 ps; strip ``rst_n`` -35.1, -27.5 and -22.7 ps, ``ring_rst_n`` -38.3, -29.7 and -25.9 ps (``make reset-removal LEVEL=eco2``, ``build/eco2-OUTLINE/reset_removal.txt``). They are lower than 1.3's (base ``rst_n`` -30.6 ps at SS) because 1.4's database is read from its DEF, not because of the change: the 1.3 base read from its DEF in the same way gives -37.1, -34.1 and -31.2 ps for ``rst_n`` and -36.5, -30.1 and -25.6 ps for ``ring_rst_n`` at SS, TT and FF (``make eco2-removal-reference``, ``build/eco2-base/def13/reset_removal.txt``), so the change itself moves them by 0.2 ps at most. The clock net ahead of the reset synchronizer's leaf buffer extracts slower from the DEF (a wire delay of 23.1 ps against 17.2 ps). The sign-off, which reads the DEF for 1.3 and 1.4 alike, sees no such change.
 

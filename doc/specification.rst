@@ -1325,7 +1325,7 @@ The configurations are ``signoff/trumpeter_bpu-eco2.toml`` and
 ``signoff/trumpeter_bpu-eco2-900mhz-OUTLINE.limits.toml``. Both include the
 outline's generated crossing and frozen entries, and both compare equivalence
 with the synthesized patched RTL. Their verdicts are
-open only on the frozen check's M1 item, which ``signoff/pending`` holds as a tool row: 28 items passed in each run. Worst setup at SS is +64.8 ps (base) and +63.8 ps (strip) at 1.0 GHz, +175.8 and +174.8 ps at 0.9 GHz, each from ``be_train_valid`` to ``u_update.record``; worst hold is +7.4 ps (base, shift mode at FF, ``scan_in[1]`` to ``spare_c086_flop``) and +8.7 ps (strip, ``u_ftq.g_entry[2].entry[75]`` to ``g_entry[18].entry[74]``) at both clocks. These are the runs ``build/signoff/full-eco2-*`` of ``make eco2-signoff`` in the working folder; the release record gives the release run's.
+open only on the frozen check's M1 item, which ``signoff/pending`` holds as a tool row: 28 items passed in each run. Worst setup at SS is +64.8 ps (base) and +63.8 ps (strip) at 1.0 GHz, +175.8 and +174.8 ps at 0.9 GHz, each from ``be_train_valid`` to ``u_update.record``; worst hold is +7.4 ps (base, shift mode at FF, ``scan_in[1]`` to ``spare_c086_flop``) and +8.7 ps (strip, ``u_ftq.g_entry[2].entry[75]`` to ``g_entry[18].entry[74]``) at both clocks. The release run of ``make signoff`` from a clean clone of commit 1ce43fb gave these figures (*Release 1.4* run record); the runs of ``make eco2-signoff`` in the working folder on the same layouts gave the same.
 
 How it is built
 ~~~~~~~~~~~~~~~

@@ -211,7 +211,12 @@ A release run of the base at 1.0 GHz in the working folder
     SIGNOFF FAIL trumpeter_bpu-eco2-base (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
 
 since a release run allows nothing open: the frozen check's M1 item fails
-there. The other three 1.4 release runs were not made.
+there. The release run of commit 1ce43fb then made all four 1.4 release runs
+from a clean clone, with the same verdict in each (*Release 1.4* run
+record). The frozen check alone, run again on the working folder's base
+layout with sign-off version 1.6d
+(``build/signoff/retry-frozen-base``), still counts the same 38 new V1 vias
+as changes of M1.
 
 Left open
 ---------

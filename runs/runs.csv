@@ -77,3 +77,7 @@ try-eco2-base,sign-off,64.8,0.0,7.4,,0,6476.6,39270
 try-eco2-strip,sign-off,63.8,0.0,8.7,,0,6512.9,39750
 release-eco2-base-1cf24f1,sign-off,64.8,0.0,7.4,,0,6476.6,39270
 release-eco2-strip-1cf24f1,sign-off,63.8,0.0,8.7,,0,6512.9,39750
+release-eco2-base-1ce43fb,sign-off,64.8,0.0,7.4,,0,6476.6,39270
+release-eco2-strip-1ce43fb,sign-off,63.8,0.0,8.7,,0,6512.9,39750
+release-eco2-900mhz-base-1ce43fb,sign-off,175.8,0.0,7.4,,0,6476.6,39270
+release-eco2-900mhz-strip-1ce43fb,sign-off,174.8,0.0,8.7,,0,6512.9,39750
