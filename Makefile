@@ -2,7 +2,7 @@
 #
 #   make place OUTLINE=base|strip    the flow through detailed placement
 #   make cts route eco final         clock tree, routing, the ECO round and the GDS
-#   make signoff [OUTLINE=...]       every level (1.0, 1.1, 1.2, 1.3, 1.4 at both clocks) of both outlines from a
+#   make signoff [OUTLINE=...]       every level (1.0, 1.1, 1.2, 1.3, 1.4.1 at both clocks) of both outlines from a
 #                                    clean checkout, the sign-off command and the layout's own checks
 #   make eco-final OUTLINE=...       late change 1 on the outline's routed layout
 #   make eco-signoff OUTLINE=...     its sign-off and own checks
@@ -42,7 +42,7 @@ include tools/tools.mk
 # The final layout that the checks, views and picture take: LEVEL=eco1 gives
 # the ECO's layout of the outline, LEVEL=1ghz the 1.0 GHz grade's
 LEVEL ?=
-FINAL_DIR := $(BUILD)/$(if $(LEVEL),$(LEVEL)-)$(OUTLINE)
+FINAL_DIR := $(BUILD)/$(if $(LEVEL),$(LEVEL)-)$(OUTLINE)$(if $(filter eco2,$(LEVEL)),$(ECO2_VARIANT))
 
 # The 1.0 GHz grade (LEVEL=1ghz) is a new implementation of the patched RTL
 # of late change 1 with the same flow, from its own constraints folder. Its
@@ -187,6 +187,12 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
 # a time, each with its own checks. Each run records its figures in
 # runs/signoff.csv.
 OUTLINES := base strip
+# A variant of late change 2 (eco2/variants.mk) that release 1.4.1 takes in
+# place of an outline's 1.4 layout, as RELEASE_VARIANT_OUTLINE := -NAME. None
+# passed every check with M5 as the top, so both outlines keep their 1.4
+# layouts.
+RELEASE_VARIANT_base :=
+RELEASE_VARIANT_strip :=
 SIGNOFF_OUT = $(BUILD)/signoff/full-$(OUTLINE)
 SIGNOFF_JOBS ?= 2
 SIGNOFF_RUNS := $(foreach outline,$(OUTLINES),signoff-run-$(outline) eco-signoff-run-$(outline) \
@@ -237,6 +243,7 @@ $(LAYOUT_RUNS): layouts-%:
 	$(MAKE) --no-print-directory final OUTLINE=$* LEVEL=$(GRADE)
 	$(MAKE) --no-print-directory final OUTLINE=$* LEVEL=$(SPARES)
 	$(MAKE) --no-print-directory final OUTLINE=$* LEVEL=$(ECO2)
+	$(if $(RELEASE_VARIANT_$*),$(MAKE) --no-print-directory final OUTLINE=$* LEVEL=$(ECO2) ECO2_VARIANT=$(RELEASE_VARIANT_$*))
 
 $(filter signoff-run-%,$(SIGNOFF_RUNS)): signoff-run-%:
 	$(MAKE) --no-print-directory signoff OUTLINE=$* LEVEL=
@@ -251,10 +258,10 @@ $(filter spares-signoff-run-%,$(SIGNOFF_RUNS)): spares-signoff-run-%:
 	$(MAKE) --no-print-directory spares-signoff OUTLINE=$* LEVEL=
 
 $(filter eco2-signoff-run-%,$(SIGNOFF_RUNS)): eco2-signoff-run-%:
-	$(MAKE) --no-print-directory eco2-signoff OUTLINE=$* LEVEL= PART=1ghz
+	$(MAKE) --no-print-directory eco2-signoff OUTLINE=$* LEVEL= PART=1ghz ECO2_VARIANT=$(RELEASE_VARIANT_$*)
 
 $(filter eco2-900mhz-signoff-run-%,$(SIGNOFF_RUNS)): eco2-900mhz-signoff-run-%:
-	$(MAKE) --no-print-directory eco2-signoff OUTLINE=$* LEVEL= PART=900mhz
+	$(MAKE) --no-print-directory eco2-signoff OUTLINE=$* LEVEL= PART=900mhz ECO2_VARIANT=$(RELEASE_VARIANT_$*)
 
 # Every run of make signoff has its rows in runs/signoff.csv
 SIGNOFF_NAMES := $(foreach outline,$(OUTLINES),$(DESIGN)-$(outline) $(DESIGN)-eco1-$(outline) \
@@ -271,7 +278,8 @@ signoff-records:
 # release's layouts). The GDS is merged from the DEF. The comparison must fail
 # on a 1.3 netlist with one line added.
 LAYOUT_HASHES := runs/layouts.sha256
-RECORDED_LEVELS := base strip eco1-base eco1-strip 1ghz-base 1ghz-strip spares-base spares-strip eco2-base eco2-strip
+RECORDED_LEVELS := base strip eco1-base eco1-strip 1ghz-base 1ghz-strip spares-base spares-strip eco2-base eco2-strip \
+  $(foreach outline,$(OUTLINES),$(if $(RELEASE_VARIANT_$(outline)),eco2-$(outline)$(RELEASE_VARIANT_$(outline))))
 RELEASED_LAYOUTS := $(foreach level,$(RECORDED_LEVELS),$(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.v)
 layouts-as-before:
 	grep -v '^#' $(LAYOUT_HASHES) | sed 's#  build/#  $(BUILD)/#' | sha256sum --check --strict -
@@ -427,7 +435,8 @@ picture:
 	LAYOUT_DEF=$(FINAL_DIR)/final.def PICTURE=$(FINAL_DIR)/final.png PICTURE_WIDTH=1200 $(PICTURE_MARKS_$(LEVEL)) \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 	grep '^picture:' $(FINAL_DIR)/picture.log || true
-	convert $(FINAL_DIR)/final.png -dither None -colors 32 -strip doc/layout_$(if $(LEVEL),$(LEVEL)_)$(OUTLINE).png
+	convert $(FINAL_DIR)/final.png -dither None -colors 32 -strip \
+	  doc/layout_$(if $(LEVEL),$(LEVEL)_)$(OUTLINE)$(if $(filter eco2,$(LEVEL)),$(ECO2_VARIANT)).png
 
 # Hand-off views of the routed layout: abstract, netlist, GDS, and for each
 # corner the parasitics and a timing model, for each mode the constraints as
@@ -459,12 +468,9 @@ endif
 
 VIEW_LEVEL ?= eco2
 VIEW_PARTS := $(if $(filter eco2,$(VIEW_LEVEL)),1ghz 900mhz,1ghz)
+VIEW_VARIANT = $(if $(filter eco2,$(VIEW_LEVEL)),ECO2_VARIANT=$(RELEASE_VARIANT_$(1)))
 views-all:
-	for outline in $(VIEW_OUTLINES); do \
-	  for part in $(VIEW_PARTS); do \
-	    $(MAKE) --no-print-directory views OUTLINE=$$outline LEVEL=$(VIEW_LEVEL) PART=$$part || exit 1; \
-	  done; \
-	done
+	$(foreach outline,$(VIEW_OUTLINES),$(foreach part,$(VIEW_PARTS),$(MAKE) --no-print-directory views OUTLINE=$(outline) LEVEL=$(VIEW_LEVEL) PART=$(part) $(call VIEW_VARIANT,$(outline)) &&)) true
 
 # The read-back check must find each fault of the copy of the views that
 # tests/cases/broken_views.tcl breaks

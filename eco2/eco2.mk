@@ -42,9 +42,17 @@ $(ECO2_NETLIST): $(ECO2_SYNTH_DIR)/inputs.sha
 # (flow/eco2.tcl), routes the touched nets with every other wire held
 # (flow/eco2_route.tcl, on the fewest layers that route clean: up to M5, then
 # M6, then M7) and splices their routes into the layout (flow/eco2_splice.py).
-ECO2_LAYOUT := $(BUILD)/$(ECO2)-$(OUTLINE)
+#
+# A variant (ECO2_VARIANT=-NAME) is another choice of spares or routes for the
+# same change: the patch takes the options that eco2/variants.mk gives it, its
+# layout has a folder of its own and its touched nets must route clean with M5
+# as the top. Without a variant, the rules of release 1.4 hold.
+ECO2_VARIANT ?=
+include eco2/variants.mk
+ECO2_LAYOUT := $(BUILD)/$(ECO2)-$(OUTLINE)$(ECO2_VARIANT)
 ECO2_START := $(BUILD)/$(SPARES)-$(OUTLINE)
-ECO2_TOPS := M5 M6 M7
+ECO2_TOPS := $(if $(ECO2_VARIANT),M5,M5 M6 M7)
+ECO2_PATCH_OPTIONS := $(ECO2_PATCH_OPTIONS$(ECO2_VARIANT))
 ECO2_CONSTRAINTS := constraints/$(GRADE)
 
 .PHONY: eco2-patch eco2-final
@@ -64,10 +72,10 @@ $(ECO2_LAYOUT)/start_spares.tsv: $(ECO2_LAYOUT)/start.sha
 
 $(ECO2_LAYOUT)/patch.sha: $(ECO2_LAYOUT)/start_spares.tsv FORCE
 	$(call inputs,$(ECO2_START)/final.v $(ECO2_START)/final.def $(ECO2_LAYOUT)/start_spares.tsv flow/eco2_patch.py \
-	  tests/scan/cell_models.py,)
+	  tests/scan/cell_models.py,$(ECO2_PATCH_OPTIONS))
 
 $(ECO2_LAYOUT)/patch.tcl: $(ECO2_LAYOUT)/patch.sha
-	python3 flow/eco2_patch.py $(ECO2_START)/final.v $(ECO2_START)/final.def $(ECO2_LAYOUT)/start_spares.tsv $(ECO2_LAYOUT) \
+	python3 flow/eco2_patch.py $(ECO2_PATCH_OPTIONS) $(ECO2_START)/final.v $(ECO2_START)/final.def $(ECO2_LAYOUT)/start_spares.tsv $(ECO2_LAYOUT) \
 	  $(CELL_LIBERTY) > $(ECO2_LAYOUT)/patch.log 2>&1 || { tail -5 $(ECO2_LAYOUT)/patch.log; exit 1; }
 	grep -h '^cut\|^other terms\|^core copy\|^spares taken\|^simulation\|^edits' $(ECO2_LAYOUT)/patch.log
 
@@ -87,7 +95,7 @@ $(ECO2_LAYOUT)/eco2_edit.def: $(ECO2_LAYOUT)/edit.sha
 $(ECO2_LAYOUT)/route.sha: $(ECO2_LAYOUT)/eco2_edit.def FORCE
 	$(call inputs,$(ECO2_LAYOUT)/eco2_edit.def $(ECO2_LAYOUT)/changed_nets.txt tools/tools.mk flow/eco2_route.tcl \
 	  flow/eco2_splice.py,\
-	  TOPS=$(ECO2_TOPS))
+	  TOPS=$(ECO2_TOPS)$(if $(ECO2_AVOID), AVOID=$(ECO2_AVOID))$(if $(ECO2_REWIRE), REWIRE=$(ECO2_REWIRE)))
 
 $(ECO2_LAYOUT)/eco2_route.def: $(ECO2_LAYOUT)/route.sha
 	rm -f $@ $(ECO2_LAYOUT)/mask_top.txt
@@ -126,23 +134,32 @@ $(ECO2_LAYOUT)/final.gds: $(ECO2_LAYOUT)/final.def flow/gds.py
 $(ECO2_LAYOUT)/scan_chains.txt: $(ECO2_LAYOUT)/final.def
 	cp $(ECO2_START)/scan_chains.txt $@
 
-# The sign-off entries that follow the layout: crossing of the spare flops and
-# the frozen layers; the committed file must be the one that the change wrote
-ECO2_CHANGE_CONFIG := signoff/$(DESIGN)-$(ECO2)-$(OUTLINE).change.toml
+# The sign-off entries that follow the layout: crossing of the spare flops, the
+# frozen layers and the nets excepted for their V1 vias; the committed file
+# must be the one that the change wrote. The generator must stop on a DEF
+# whose excepted net has an M1 wire more.
+ECO2_CHANGE_CONFIG := signoff/$(DESIGN)-$(ECO2)-$(OUTLINE)$(ECO2_VARIANT).change.toml
+ECO2_CONFIG_ARGS = $(ECO2_LAYOUT)/crossing.toml $(ECO2_LAYOUT)/mask_top.txt $(OUTLINE) $(ECO2_START)/final.def
 .PHONY: eco2-config eco2-config-check
 eco2-config: $(ECO2_LAYOUT)/final.def
-	python3 flow/eco2_config.py $(ECO2_LAYOUT)/crossing.toml $(ECO2_LAYOUT)/mask_top.txt $(OUTLINE) $(ECO2_CHANGE_CONFIG)
+	python3 flow/eco2_config.py $(ECO2_CONFIG_ARGS) $(ECO2_LAYOUT)/final.def $(ECO2_CHANGE_CONFIG) $(ECO2_VARIANT)
 
 eco2-config-check: $(ECO2_LAYOUT)/final.def
-	python3 flow/eco2_config.py $(ECO2_LAYOUT)/crossing.toml $(ECO2_LAYOUT)/mask_top.txt $(OUTLINE) \
-	  $(ECO2_LAYOUT)/change.toml > /dev/null
+	python3 flow/eco2_config.py $(ECO2_CONFIG_ARGS) $(ECO2_LAYOUT)/final.def $(ECO2_LAYOUT)/change.toml $(ECO2_VARIANT) \
+	  > $(ECO2_LAYOUT)/config.log
+	cat $(ECO2_LAYOUT)/config.log
 	cmp $(ECO2_LAYOUT)/change.toml $(ECO2_CHANGE_CONFIG) \
 	  || { echo "$(ECO2_CHANGE_CONFIG) is not the one that the change wrote: run make eco2-config"; exit 1; }
 	sed 's/"M1"/"M2"/' $(ECO2_CHANGE_CONFIG) > $(ECO2_LAYOUT)/change_broken.toml
 	! cmp -s $(ECO2_LAYOUT)/change.toml $(ECO2_LAYOUT)/change_broken.toml
-	@echo "the committed sign-off entries are those that the change wrote, and a changed copy is told apart"
+	python3 tests/cases/broken_def_m1.py $(ECO2_LAYOUT)/final.def $(ECO2_LAYOUT)/broken_m1.def
+	! python3 flow/eco2_config.py $(ECO2_CONFIG_ARGS) $(ECO2_LAYOUT)/broken_m1.def $(ECO2_LAYOUT)/change_m1.toml \
+	  > $(ECO2_LAYOUT)/config_m1.log 2>&1
+	grep -q 'changes on a held layer other than by a V1 via: M1 ' $(ECO2_LAYOUT)/config_m1.log
+	rm $(ECO2_LAYOUT)/broken_m1.def
+	@echo "the committed sign-off entries are those that the change wrote, a changed copy is told apart, and an M1 wire stops the generator"
 
-# Sign-off of release 1.4 in one outline at one clock (PART=1ghz, the grade's
+# Sign-off of release 1.4.1 in one outline at one clock (PART=1ghz, the grade's
 # limits, or PART=900mhz, the 0.9 GHz part's), with the layout's own checks.
 # The checks of the layout itself run with the 1.0 GHz run; each part gets its
 # views.
@@ -156,7 +173,7 @@ ECO2_OWN_CHECKS := eco2-config-check eco2-kept-abstract eco2-census eco2-census-
 .PHONY: eco2-signoff
 eco2-signoff: eco2-final $(ECO2_LAYOUT)/scan_chains.txt
 	status=0; \
-	$(SIGNOFF_RUN) $(ECO2_CONFIG_$(PART)) -D outline=$(OUTLINE) --record --out $(BUILD)/signoff/full-$(ECO2_RUN_$(PART)) \
+	$(SIGNOFF_RUN) $(ECO2_CONFIG_$(PART)) -D outline=$(OUTLINE) -D variant=$(ECO2_VARIANT) --record --out $(BUILD)/signoff/full-$(ECO2_RUN_$(PART)) \
 	  || status=1; \
 	if [ "$(PART)" = 1ghz ]; then \
 	  for check in $(ECO2_LAYOUT_CHECKS); do \
@@ -179,11 +196,12 @@ eco2-kept-abstract: $(ECO2_LAYOUT)/final.def
 	  > $(ECO2_LAYOUT)/kept_abstract.log || { grep MISS $(ECO2_LAYOUT)/kept_abstract.log | head; exit 1; }
 	tail -1 $(ECO2_LAYOUT)/kept_abstract.log
 
-# Kept edges of the two 1.4 layouts (the fault case is kept-pins')
+# Kept edges of the two 1.4.1 layouts (the fault case is kept-pins')
 eco2-kept-pins:
-	$(MAKE) --no-print-directory eco2-final OUTLINE=base
-	$(MAKE) --no-print-directory eco2-final OUTLINE=strip
-	tclsh flow/checks/kept_pins.tcl $(BUILD)/$(ECO2)-base/final.def $(BUILD)/$(ECO2)-strip/final.def
+	$(MAKE) --no-print-directory eco2-final OUTLINE=base ECO2_VARIANT=$(RELEASE_VARIANT_base)
+	$(MAKE) --no-print-directory eco2-final OUTLINE=strip ECO2_VARIANT=$(RELEASE_VARIANT_strip)
+	tclsh flow/checks/kept_pins.tcl $(BUILD)/$(ECO2)-base$(RELEASE_VARIANT_base)/final.def \
+	  $(BUILD)/$(ECO2)-strip$(RELEASE_VARIANT_strip)/final.def
 
 # Census of 1.4: the taken spares as the change connects them, the others as
 # in 1.3, and the reach of the spares still free by cell. It must find each
@@ -206,23 +224,36 @@ eco2-census-case: $(ECO2_LAYOUT)/final.def
 	grep -q 'MISS: spare_c[0-9]*_nand[01]/A is not on its cluster.s tie-high' $(ECO2_LAYOUT)/broken_census.log
 	@echo "the census found each fault of the broken layout"
 
-# Layer-by-layer comparison of the 1.4 GDS with the 1.3 GDS: M1 and every
-# layer below it unchanged, the changed layers printed; it must fail on the
-# copy of the 1.4 GDS that tests/cases/broken_gds_m1.py gives an M1 shape more
+# Layer-by-layer comparison of the 1.4 GDS with the 1.3 GDS: every layer
+# outside the mask set that the change's sign-off entries list, M1 and those
+# below it included, unchanged; the changed layers printed. It must fail on
+# copies of the 1.4 GDS with an M1 shape more (tests/cases/broken_gds_m1.py)
+# and with one via less on the held cut layer above the top
+# (tests/cases/broken_gds_via.py: a VIA56 where the top is M5).
+ECO2_HELD_CUT = $$(sed -n 's/^M\([2-8]\)$$/\1/p' $(ECO2_LAYOUT)/mask_top.txt)5
 .PHONY: eco2-gds-layers eco2-gds-layers-case
 eco2-gds-layers: $(ECO2_LAYOUT)/final.gds
 	klayout -zz -r flow/checks/gds_layers.py -rd start=$(ECO2_START)/final.gds -rd final=$(ECO2_LAYOUT)/final.gds \
-	  > $(ECO2_LAYOUT)/gds_layers.log 2>&1 || { grep 'MISS\|FAIL' $(ECO2_LAYOUT)/gds_layers.log; exit 1; }
-	grep 'changed:\|unchanged' $(ECO2_LAYOUT)/gds_layers.log
+	  -rd config=$(ECO2_CHANGE_CONFIG) > $(ECO2_LAYOUT)/gds_layers.log 2>&1 \
+	  || { grep 'MISS\|FAIL\|gds_layers:' $(ECO2_LAYOUT)/gds_layers.log; tail -1 $(ECO2_LAYOUT)/gds_layers.log; exit 1; }
+	grep 'mask set\|changed:\|unchanged' $(ECO2_LAYOUT)/gds_layers.log
 
 eco2-gds-layers-case: $(ECO2_LAYOUT)/final.gds
 	klayout -zz -r tests/cases/broken_gds_m1.py -rd gds=$(ECO2_LAYOUT)/final.gds -rd out=$(ECO2_LAYOUT)/broken_m1.gds \
 	  > $(ECO2_LAYOUT)/broken_m1.log 2>&1
 	! klayout -zz -r flow/checks/gds_layers.py -rd start=$(ECO2_START)/final.gds -rd final=$(ECO2_LAYOUT)/broken_m1.gds \
-	  > $(ECO2_LAYOUT)/broken_gds_layers.log 2>&1
+	  -rd config=$(ECO2_CHANGE_CONFIG) > $(ECO2_LAYOUT)/broken_gds_layers.log 2>&1
 	grep -q 'MISS: M1 differs' $(ECO2_LAYOUT)/broken_gds_layers.log
 	rm $(ECO2_LAYOUT)/broken_m1.gds
-	@echo "the layer comparison finds the M1 shape of the broken GDS"
+	cut=$(ECO2_HELD_CUT); test $$cut -ge 25; \
+	klayout -zz -r tests/cases/broken_gds_via.py -rd gds=$(ECO2_LAYOUT)/final.gds -rd out=$(ECO2_LAYOUT)/broken_via.gds \
+	  -rd cut=$$cut > $(ECO2_LAYOUT)/broken_via.log 2>&1 || { cat $(ECO2_LAYOUT)/broken_via.log; exit 1; }
+	cat $(ECO2_LAYOUT)/broken_via.log
+	! klayout -zz -r flow/checks/gds_layers.py -rd start=$(ECO2_START)/final.gds -rd final=$(ECO2_LAYOUT)/broken_via.gds \
+	  -rd config=$(ECO2_CHANGE_CONFIG) > $(ECO2_LAYOUT)/broken_via_layers.log 2>&1
+	grep -q "MISS: V$$(sed 's/^M//' $(ECO2_LAYOUT)/mask_top.txt) differs" $(ECO2_LAYOUT)/broken_via_layers.log
+	rm $(ECO2_LAYOUT)/broken_via.gds
+	@echo "the layer comparison finds the M1 shape and the missing via of the broken copies"
 
 # The four-state reset simulation of late change 2's RTL; it must also fail on
 # the queue valid whose reset tests/cases/reset_x_unreset_valid.patch removes

@@ -2,7 +2,7 @@
 """Late change 2 (CONTROL.filter_disable) mapped onto the spare cells of a
 routed 1.3 layout, as connections alone.
 
-    eco2_patch.py NETLIST.v LAYOUT.def SPARES.tsv OUT_DIR LIBERTY...
+    eco2_patch.py [--core-copy=config|cut] [--core-buffer=copy|clear] NETLIST.v LAYOUT.def SPARES.tsv OUT_DIR LIBERTY...
 
 The nets that the patch joins are found by simulation of the netlist against
 the RTL's functions, never by name: random register and input values, with the
@@ -29,6 +29,9 @@ WIDTH = 8192
 MASK = (1 << WIDTH) - 1
 SPARE_CAP = 20
 BUFFER_DISTANCE_UM = 60.0
+ROW_BAND_UM = 2.0
+CROWDED_M4 = 0.30
+M4_PITCH_UM = 0.048
 
 rng = random.Random(20261224)
 
@@ -117,6 +120,34 @@ def read_positions(path):
             if match:
                 positions[match.group(1).replace("\\", "")] = (int(match.group(3)) / units, int(match.group(4)) / units)
     return positions
+
+
+def m4_use_by_row(path, x_low, x_high):
+    """Share of the M4 tracks that routed wires take in each band of rows
+    between x_low and x_high, by band number (y // ROW_BAND_UM)"""
+    units = 1000.0
+    used = defaultdict(float)
+    in_nets = False
+    segment = re.compile(r"(?:ROUTED|NEW) M4 \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)")
+    for line in open(path):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        elif line.startswith("NETS"):
+            in_nets = True
+        elif line.startswith("END NETS"):
+            break
+        elif in_nets and " M4 " in line:
+            for match in segment.finditer(line):
+                if match.group(4) != "*":
+                    continue
+                x_end = match.group(3)
+                x1, y = int(match.group(1)) / units, int(match.group(2)) / units
+                x2 = x1 if x_end == "*" else int(x_end) / units
+                length = min(max(x1, x2), x_high) - max(min(x1, x2), x_low)
+                if length > 0:
+                    used[int(y // ROW_BAND_UM)] += length
+    tracks = ROW_BAND_UM / M4_PITCH_UM
+    return {band: length / (tracks * (x_high - x_low)) for band, length in used.items()}
 
 
 def read_spares(path):
@@ -241,11 +272,44 @@ def constant_fix(design, value):
             value[pins["L"]] = 0
 
 
+# Choices of spares that differ from release 1.4's, each with its first value
+# the release's own
+OPTIONS = {
+    "core-copy": ("config", "cut"),
+    "core-buffer": ("copy", "clear"),
+}
+
+
+def read_options(arguments):
+    options = {name: values[0] for name, values in OPTIONS.items()}
+    given = []
+    while arguments and arguments[0].startswith("--"):
+        name, _, choice = arguments.pop(0)[2:].partition("=")
+        if name not in OPTIONS or choice not in OPTIONS[name]:
+            fail(f"unknown option --{name}={choice}; known: "
+                 + ", ".join(f"--{n}={'|'.join(v)}" for n, v in OPTIONS.items()))
+        options[name] = choice
+        given.append(name)
+    return options, given
+
+
+OPTION_EFFECTS = {
+    ("core-copy", "config"): "the core copy is the free clk spare flop nearest cfg[11]",
+    ("core-copy", "cut"): "the core copy is the free clk spare flop nearest the cut's driver, and its next-state "
+                          "gates stand by it, so the held copy and the take travel instead of its QN",
+    ("core-buffer", "copy"): "the core copy's buffer is the free spare buffer nearest the copy",
+    ("core-buffer", "clear"): "the core copy's buffer is the free spare buffer nearest the midpoint of the copy and "
+                              f"the gated drop, in rows where M4 between them is at most {CROWDED_M4:.0%} used",
+}
+
+
 def main():
-    if len(sys.argv) < 6:
-        fail("usage: eco2_patch.py NETLIST.v LAYOUT.def SPARES.tsv OUT_DIR LIBERTY...")
-    netlist, layout_def, spare_list, out_dir = sys.argv[1:5]
-    functions, sequential = read_liberty(sys.argv[5:])
+    arguments = sys.argv[1:]
+    options, given = read_options(arguments)
+    if len(arguments) < 5:
+        fail("usage: eco2_patch.py [--OPTION=VALUE...] NETLIST.v LAYOUT.def SPARES.tsv OUT_DIR LIBERTY...")
+    netlist, layout_def, spare_list, out_dir = arguments[:4]
+    functions, sequential = read_liberty(arguments[4:])
     cells, inputs = read_netlist(netlist)
     design = Design(cells, inputs, functions, sequential)
     positions = read_positions(layout_def)
@@ -256,6 +320,9 @@ def main():
     def say(text):
         report.append(text)
         print(text)
+
+    for name in given:
+        say(f"option --{name}={options[name]}: {OPTION_EFFECTS[(name, options[name])]}")
 
     # Register values. The filter's entries copy the missed line in planted
     # places; half of the patterns plant none, so that the filter's terms are
@@ -636,7 +703,11 @@ def main():
     control = take_spare(near(positions[design.register("u_ring_node.registers[11]")], ring_flops), "control")
     ring_flops.remove(control)
     held = take_spare(near(positions[design.register("u_config_sync.config_hold[11]")], ring_flops), "held")
-    core = take_spare(near(positions[design.register("u_config_sync.cfg[11]")], core_flops), "core")
+    if options["core-copy"] == "cut":
+        core_reference = positions[design.driver[drop][0]]
+    else:
+        core_reference = positions[design.register("u_config_sync.cfg[11]")]
+    core = take_spare(near(core_reference, core_flops), "core")
     flop_qn = {}
     for role, spare in (("control", control), ("held", held), ("core", core)):
         flop_qn[role] = f"spare_c{spare['cluster']:03d}_qn"
@@ -720,7 +791,10 @@ def main():
     for spare in free:
         pool.setdefault(kind_of(spare["master"]), []).append(spare)
     # The configuration copies are static in operation, so a gate stands by
-    # its other nets, and the copy's wire is the one that travels
+    # its other nets, and the copy's wire is the one that travels.
+    # With the core copy by the cut, its next state is made beside it, on the
+    # side of the take, and held_running, whose inputs are both static, stands
+    # by them; the take, core_keep and held_running then travel.
     for g in reversed(gates):
         points = load_points(g["output"])
         static = []
@@ -732,13 +806,29 @@ def main():
             else:
                 points += point_of_net(net)
         points = points or static
+        if options["core-copy"] == "cut" and g["role"] in ("core_next", "core_p"):
+            points = load_points(g["output"])
+        elif options["core-copy"] == "cut" and g["role"] == "held_running":
+            points = [point for net in g["inputs"].values() if net not in ("HIGH", "LOW")
+                      for point in point_of_net(net)]
         if not points:
             fail(f"gate {g['role']} has no placed neighbour")
         centre = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
         candidates = pool.get(g["kind"], [])
         if not candidates:
             fail(f"no free spare {g['kind']} left")
-        spare = near(centre, candidates)
+        choice = candidates
+        if options["core-copy"] == "cut" and g["role"] == "core_next":
+            sources = [point for net in g["inputs"].values() if net not in ("HIGH", "LOW")
+                       and net not in flop_qn.values() for point in point_of_net(net)]
+            source = (sum(p[0] for p in sources) / len(sources), sum(p[1] for p in sources) / len(sources))
+
+            def to_source(x, y):
+                return abs(x - source[0]) + abs(y - source[1])
+
+            choice = [s for s in candidates if to_source(s["x"], s["y"]) <= to_source(core["x"], core["y"])] \
+                or candidates
+        spare = near(centre, choice)
         candidates.remove(spare)
         g["spare"] = spare
         taken[spare["name"]] = g["role"]
@@ -750,7 +840,23 @@ def main():
     far = abs(drop_gate["spare"]["x"] - core_point[0]) + abs(drop_gate["spare"]["y"] - core_point[1])
     core_inverted = flop_qn["core"]
     if far > BUFFER_DISTANCE_UM:
-        buffer = near(core_point, pool.get("buf", []))
+        buffers = pool.get("buf", [])
+        buffer_point = core_point
+        if options["core-buffer"] == "clear":
+            drop_point = (drop_gate["spare"]["x"], drop_gate["spare"]["y"])
+            buffer_point = ((core_point[0] + drop_point[0]) / 2, (core_point[1] + drop_point[1]) / 2)
+            use = m4_use_by_row(layout_def, min(core_point[0], drop_point[0]), max(core_point[0], drop_point[0]))
+            crowded = sorted(band for band, share in use.items() if share > CROWDED_M4)
+            if crowded:
+                say(f"M4 rows above {CROWDED_M4:.0%} used between the copy and the gated drop: "
+                    + ", ".join(f"{band * ROW_BAND_UM:.0f}-{(band + 1) * ROW_BAND_UM:.0f} um ({use[band]:.0%})"
+                                for band in crowded))
+            buffers = [spare for spare in buffers if int(spare["y"] // ROW_BAND_UM) not in crowded]
+            if not buffers:
+                fail("no free spare buffer outside the crowded M4 rows")
+        buffer = near(buffer_point, buffers)
+        if options["core-buffer"] != "copy":
+            say(f"core copy's buffer: {buffer['name']} at ({buffer['x']:.1f}, {buffer['y']:.1f}) um")
         pool["buf"].remove(buffer)
         buffered = "eco2_core_n_buffered"
         gates.append({"kind": "buf", "inputs": {"A": core_inverted}, "role": "core_n_buffered",

@@ -55,6 +55,38 @@ foreach net [$block getNets] {
 }
 puts "eco2_route: $held nets held as special wiring ($shapes shapes)"
 
+# A touched net that keeps its wires gets no global route, and the router may
+# step above the trial top where it gains a pin. With ECO2_REWIRE=1 every such
+# net whose wiring stays within the trial top is routed whole in this session;
+# off by default.
+set top_name [lindex [split $::env(ECO2_LAYERS) -] end]
+if {[info exists ::env(ECO2_REWIRE)] && $::env(ECO2_REWIRE)} {
+  set top_level [[[ord::get_db_tech] findLayer $top_name] getRoutingLevel]
+  set rewired 0
+  foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [set wire [$net getWire]] eq "NULL"} {
+      continue
+    }
+    set highest 0
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set layer [expr {$via eq "NULL" ? [[$shape getVia] getTopLayer] : [$via getTopLayer]}]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      set highest [expr {max($highest, [$layer getRoutingLevel])}]
+    }
+    if {$highest <= $top_level} {
+      odb::dbWire_destroy $wire
+      incr rewired
+    }
+  }
+  puts "eco2_route: $rewired touched nets with wires up to $top_name routed whole"
+}
+
 # The touched nets, within the layers that the change may use. The router
 # routes a net anew where it has wire above its top layer, so its top stays
 # the layout's, and the touched nets are asked to keep to the change's layers.
@@ -62,6 +94,17 @@ set layers $::env(ECO2_LAYERS)
 set_routing_layers -signal M2-M7
 set touched [lmap name [dict keys $changed] { $block findNet $name }]
 set_net_routing -layers $layers $touched
+
+# Regions that the touched nets' global routes must avoid on some layers
+# (ECO2_AVOID: a list of {x1 y1 x2 y2 LAYER...}, in microns), none by default
+set avoid [expr {[info exists ::env(ECO2_AVOID)] ? $::env(ECO2_AVOID) : ""}]
+foreach region $avoid {
+  lassign $region x1 y1 x2 y2
+  foreach layer [lrange $region 4 end] {
+    set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer $layer -adjustment 1.0
+  }
+  puts "eco2_route: [join [lrange $region 4 end] {, }] closed to global routes in ($x1, $y1) to ($x2, $y2) um"
+}
 global_route -allow_congestion -verbose
 set bottom M2
 set top M7

@@ -1,17 +1,19 @@
 # Release 1.4 for the 0.9 GHz part: the same layouts, at the 0.9 GHz limits and constraints
 include = ["signoff/trumpeter_bpu-eco2-900mhz-$outline.limits.toml", "signoff/trumpeter_bpu-$outline.power.toml",
-           "signoff/trumpeter_bpu-eco2-$outline.change.toml"]
+           "signoff/trumpeter_bpu-eco2-$outline$variant.change.toml"]
 name = "trumpeter_bpu-eco2-900mhz-$outline"
 design = "eco2/design-900mhz.json"
 patience = 3
 
 [vars]
 outline = "base"
+# another layout of the same change (make ECO2_VARIANT=...), under the same run name
+variant = ""
 
 [files]
 synth = "build/eco2/synth/trumpeter_bpu.v"
-def = "build/eco2-$outline/final.def"
-gds = "build/eco2-$outline/final.gds"
+def = "build/eco2-$outline$variant/final.def"
+gds = "build/eco2-$outline$variant/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,17 +1,19 @@
 # Release 1.4: late change 2 in the metal layers of each outline's 1.3 layout, at the 1.0 GHz grade
 include = ["signoff/trumpeter_bpu-eco2-$outline.limits.toml", "signoff/trumpeter_bpu-$outline.power.toml",
-           "signoff/trumpeter_bpu-eco2-$outline.change.toml"]
+           "signoff/trumpeter_bpu-eco2-$outline$variant.change.toml"]
 name = "trumpeter_bpu-eco2-$outline"
 design = "eco2/design.json"
 patience = 3
 
 [vars]
 outline = "base"
+# another layout of the same change (make ECO2_VARIANT=...), under the same run name
+variant = ""
 
 [files]
 synth = "build/eco2/synth/trumpeter_bpu.v"
-def = "build/eco2-$outline/final.def"
-gds = "build/eco2-$outline/final.gds"
+def = "build/eco2-$outline$variant/final.def"
+gds = "build/eco2-$outline$variant/final.gds"
 
 [[mode]]
 name = "func"

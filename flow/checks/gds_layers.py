@@ -1,12 +1,14 @@
 # Layer-by-layer comparison of a metal-only change's GDS with its start:
-# every layer from M1 down must be unchanged; the changed layers are printed.
-# klayout -zz -r flow/checks/gds_layers.py -rd start=OLD.gds -rd final=NEW.gds
+# every layer from M1 down must be unchanged, and so must every metal and via
+# layer outside the mask set that the change's sign-off entries give.
+# klayout -zz -r flow/checks/gds_layers.py -rd start=OLD.gds -rd final=NEW.gds -rd config=CHANGE.toml
 #
 # Layers are compared as merged regions over the whole hierarchy, so a cell's
 # own shapes count as much as the wires on top.
 
 import re
 import sys
+import tomllib
 
 import klayout.db as db
 
@@ -17,7 +19,19 @@ NAMES = {1: "well", 2: "fin", 7: "gate", 8: "dummy", 10: "gate cut", 11: "active
          16: "LIG", 17: "LISD", 18: "V0", 19: "M1", 88: "SDT", 97: "SLVT", 98: "LVT", 99: "SRAMDRC",
          100: "boundary", 101: "text", 110: "SRAMVT", 3: "P_SUB", 235: "die area"}
 
-start_path, final_path = start, final  # noqa: F821 (set by -rd)
+start_path, final_path, config_path = start, final, config  # noqa: F821 (set by -rd)
+
+# Mask set as the configuration lists it, and the frozen check's held layers
+text = open(config_path).read()
+listed = re.findall(r"^# mask set = (\[.*\])$", text, re.M)
+if len(listed) != 1:
+    sys.exit(f"gds_layers: {config_path} must list the mask set once")
+masks = tomllib.loads(f"masks = {listed[0]}")["masks"]
+held = tomllib.loads(text)["frozen"]["layers"]
+unknown = [name for name in masks if name not in UPPER.values()]
+if not masks or unknown or set(masks) & set(held):
+    sys.exit(f"gds_layers: mask set {masks} is empty, names no upper layer or meets the held layers {held}")
+print(f"gds_layers: mask set {' '.join(masks)}")
 layouts = []
 for path in (start_path, final_path):
     layout = db.Layout()
@@ -45,16 +59,16 @@ for layer, datatype in keys:
     count = difference.count()
     area = difference.area() / 1e6
     changed.append(label)
-    if layer not in UPPER:
+    if name not in masks:
         held_changed.append(label)
         print(f"MISS: {label} differs: {count} polygons, {area:.4f} um2")
     else:
         print(f"gds_layers: {label} differs: {count} polygons, {area:.4f} um2")
 
-upper_changed = sorted({label.split(" (")[0] for label in changed if label not in held_changed},
+upper_changed = sorted({label.split(" (")[0] for label in changed if label.split(" (")[0] in UPPER.values()},
                        key=lambda name: (int(re.sub(r"\D", "", name)), name[0] == "M"))
 print(f"gds_layers: {len(keys)} layers compared; changed: {' '.join(upper_changed) or 'none'}")
 if held_changed:
-    print(f"gds_layers: FAIL, M1 or a layer below it changed: {', '.join(held_changed)}")
+    print(f"gds_layers: FAIL, a layer outside the mask set changed: {', '.join(held_changed)}")
     sys.exit(1)
-print("gds_layers: M1 and every layer below it are unchanged")
+print("gds_layers: every layer outside the mask set is unchanged, M1 and those below it included")
