@@ -12,7 +12,8 @@ change 1 (the L2 lookup switch), before that change was made, and R21 to R23
 from one reading of its section on the 1.0 GHz speed grade. R24 to R26 came
 from one reading of the plan's section on spare cells. R27 to R29 are
 findings on the plan's section on late change 2, which makes the change in
-the metal layers of the 1.3 database.
+the metal layers of the 1.3 database, and R30 and R31 on its section on
+release 1.4.1, which signs that change off.
 
 The last column names the check that must cover each fix. A "bench run" is a
 run of the self-checking testbench, and its name here gives the run's subject.
@@ -326,8 +327,9 @@ run of the self-checking testbench, and its name here gives the run's subject.
        change wrote. M1 and the layers below it are also compared in the
        GDS by the project's own check, which must find the M1 rectangle of a
        broken copy. The frozen check's M1 item counts each new V1 via as an
-       M1 change, although M1 is unchanged, and it stands in
-       ``signoff/pending`` as a tool row with that reason.
+       M1 change, although the M1 mask is unchanged. In 1.4 it stood in
+       ``signoff/pending`` as a tool row; 1.4.1 lists those nets under the
+       check's ``except`` (R30).
      - frozen item of the four 1.4 runs, ``make eco2-gds-layers`` and its
        broken case ``make eco2-gds-layers-case``
        (``tests/cases/broken_gds_m1.py``)
@@ -346,3 +348,52 @@ run of the self-checking testbench, and its name here gives the run's subject.
      - ``make eco2-census`` on both 1.4 layouts, and its broken case ``make
        eco2-census-case`` (``tests/cases/broken_spares_eco2.tcl``: a taken
        gate's input back on its tie net, a free NAND's input on a logic net)
+   * - R30, a per-via containment check would not prove M1 unchanged
+     - The plan proposed a check that each new ``VIA12``'s M1 rectangle lies
+       inside the M1 shape of the pin it lands on. ASAP7 pins are 18 nm
+       strips joined to 18 nm bars, and the via's M1 rectangle is 18 by
+       22 nm, so a via on the 152 nm bar of the ``SDFHx1`` D pin sticks out
+       2 nm above and below, and a via at a bar-strip corner lies in neither
+       rectangle alone. Half the rows are flipped, so a ``NAND2x1`` pin A
+       that spans y 0.065 to 0.236 um unflipped spans 0.034 to 0.205 um, and
+       a check that ignores orientation passes a via that is off the pin.
+       Matching any pin passes a via on a neighbour's pin or a rail, and a
+       removed 1.3 via can take an M1 sliver with it.
+     - high
+     - No per-via check. The GDS layer comparison (merged regions over the
+       whole hierarchy, cell pins included) is the proof that M1 is
+       unchanged, and the frozen check's exception names that proof in its
+       reason. ``flow/eco2_config.py`` generates the exception list from the
+       DEF comparison of the change: every net that gains or loses a V1 via
+       where 1.3 had none or now has none, and it stops on any other
+       difference on a held layer. The list must equal the names that the
+       frozen check prints for M1 without it. The GDS comparison takes the
+       mask set from the configuration and fails on any changed layer outside
+       it, M1 and below included.
+     - ``make eco2-config-check`` (an M1 wire added to a net of the change
+       stops the generator), ``make eco2-gds-layers`` and its broken cases in
+       ``make eco2-gds-layers-case`` (``tests/cases/broken_gds_m1.py``, an M1
+       rectangle more; ``tests/cases/broken_gds_via.py``, a via removed on the
+       held cut layer above the top, a ``VIA56`` in the base), and the four
+       ``--release`` runs of 1.4.1
+   * - R31, the strip tries change rules that rebuild both kept 1.4 layouts
+     - ``flow/eco2_patch.py`` has one rule set for both outlines (core copy
+       nearest ``u_config_sync.cfg[11]``, gates by their non-static nets, a
+       buffer above 60 um, the first of M5, M6 and M7 that routes clean). A
+       changed rule picks another core-copy flop in the base too, whose copy
+       is 59.8 um from the cut, 0.2 um under the buffer threshold, so the
+       base DEF would leave the layout record. A try that misses M5 would
+       drop silently to M6 or M7, and one folder, change file (whose
+       crossing names ``spare_c032_flop``) and configuration describe only
+       one strip.
+     - high
+     - The tries are options of the patch and the route script that default
+       to 1.4's rules (``eco2/variants.mk``). A variant (``make ...
+       ECO2_VARIANT=-NAME``) has its own build folder and change file, the
+       sign-off configurations take it as ``-D variant=-NAME`` under the same
+       run names, and its top is held to M5. A variant that passes every
+       check enters the layout record beside 1.4's layouts
+       (``RELEASE_VARIANT_OUTLINE`` in the Makefile). None did, so 1.4.1
+       keeps both 1.4 layouts, which still match the record.
+     - the layout record check of ``make signoff`` (``make
+       layouts-as-before``)

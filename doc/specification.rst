@@ -1268,12 +1268,31 @@ change.
 
 The frozen check of the sign-off compares each layout with its 1.3 layout,
 with ``base_layers``, clock tree, ports, pins, pin order and outline kept and
-M1 and every layer above the mask set listed as held. Its M1 item counts each
-new V1 via (``VIA12``, whose lower enclosure lies on M1) as a change on M1,
-although no M1 shape changes. The project's layer comparison of the GDS
-(``make eco2-gds-layers``) finds M1 and every layer below it identical, so the
-item stands in ``signoff/pending`` as a tool row with that reason (design
-review R28).
+M1 and every layer above the mask set listed as held. The check counts the
+wires, vias and fill on a held layer, and a ``VIA12`` has its lower enclosure
+on M1, so every new or removed V1 via is a change on M1 by the check's own
+rule, although the M1 mask is the same. Such nets are listed under the
+check's ``except``. ``flow/eco2_config.py`` writes the list from a comparison
+of the change's DEF with the 1.3 DEF, never by hand: a net is listed when it
+gains a V1 via where 1.3 had none or loses one where the change has none, and
+the script stops on any other difference on a held layer. The list equals
+the names that the frozen check prints for M1 without it (38 in each 1.4
+outline, all ``VIA12`` entries). The proof that the
+M1 mask is unchanged is the layer comparison of the GDS
+(``make eco2-gds-layers``), which compares merged regions over the whole
+hierarchy, cell pins included. It reads the mask set from the change file and
+fails on any changed layer outside it, M1 and below included, and it must
+find an M1 rectangle added to a copy and a via removed from the held cut
+layer above the top (a ``VIA56`` in the base). A per-via check that each new
+V1 via lands inside its pin is not used, because the pins' bars, strips and
+flipped rows make it unsound (design review R30).
+
+The exception takes the listed nets out of every held layer of the frozen
+check, not only M1. Their wires on the held upper layers (V5 to M9 where the
+top is M5) are therefore judged by the route check above the top
+(``eco2_splice.py --check``, which refuses a route that adds or removes a
+shape of a touched net above the top), by the configuration script, which
+stops on any such difference, and by the GDS comparison of those layers.
 
 Mask set
 ~~~~~~~~
@@ -1296,12 +1315,27 @@ strip    M7        V1, M2, V2, M3, V3, M4, V4, M5,   M1, V7, M8, V8, M9
 =======  ========  ================================  ==================================
 
 Each step up adds a via and a metal mask. The base routed clean at M5 with no
-change above it, so it takes the smallest set that the flow tries. In the
-strip, M5 left one cut-spacing violation on V4, on the buffered core copy's
-net, after three calls with different seeds. M6 routed clean but added
-V6 and M7 shapes to four nets that keep their 1.3 wires, so it would have
-needed the M7 masks anyway. The run record *Late change 2 in the metal
-layers* keeps these runs.
+change above it. In the 1.4 strip, M5 left one cut-spacing violation on V4,
+on the buffered core copy's net, in a band of rows where M4 is 30 to 69 %
+used between the core copy and the gated drop. Four short touched nets that
+keep their wires and only gain a pin also stepped over M5 through M6 and M7,
+since they had no global route. M6 moved upper shapes of those nets, so 1.4
+took M7.
+
+Release 1.4.1 keeps both 1.4 layouts. Before V1 to M7 stood for the strip,
+three ways to route it with M5 as the top were tried, each an option of the
+patch or the route script that is off by default, built as a variant in a
+folder of its own with its top held to M5 and judged before routing (design
+review R31). The core copy on a spare flop by the cut and the buffer from a
+cluster outside the band both left violations or shapes above M5. With the
+touched nets' global routes kept off M2 and M4 in the band and every touched
+net that stays within M5 routed whole, 1.4's patch routed clean at M5, but
+the buffered core copy's wire went round the band (254.7 um against 136.3 um
+at M7), and the sign-off's electrical check found a transition of 0.398 ns
+at the gated drop's AO22 (``spare_c025_aoi/A2``, at most 0.32 ns) at SS. The
+same route options with the buffer outside the band gave 0.459 ns at that
+buffer's input. So the strip keeps V1 to M7. The run record *Late change 2
+in the metal layers* keeps these runs.
 
 Both parts
 ~~~~~~~~~~
@@ -1324,8 +1358,17 @@ The configurations are ``signoff/trumpeter_bpu-eco2.toml`` and
 ``signoff/trumpeter_bpu-eco2-OUTLINE.limits.toml`` and
 ``signoff/trumpeter_bpu-eco2-900mhz-OUTLINE.limits.toml``. Both include the
 outline's generated crossing and frozen entries, and both compare equivalence
-with the synthesized patched RTL. Their verdicts are
-open only on the frozen check's M1 item, which ``signoff/pending`` holds as a tool row: 28 items passed in each run. Worst setup at SS is +64.8 ps (base) and +63.8 ps (strip) at 1.0 GHz, +175.8 and +174.8 ps at 0.9 GHz, each from ``be_train_valid`` to ``u_update.record``; worst hold is +7.4 ps (base, shift mode at FF, ``scan_in[1]`` to ``spare_c086_flop``) and +8.7 ps (strip, ``u_ftq.g_entry[2].entry[75]`` to ``g_entry[18].entry[74]``) at both clocks. The release run of ``make signoff`` from a clean clone of commit 1ce43fb gave these figures (*Release 1.4* run record); the runs of ``make eco2-signoff`` in the working folder on the same layouts gave the same.
+with the synthesized patched RTL. A variant of the change is signed off under
+the same run names with ``-D variant=-NAME``, which takes its layout and its
+change file. In 1.4.1 all four runs pass, also with the release bars. Worst
+setup at SS is +64.8 ps (base) and +63.8 ps (strip) at 1.0 GHz, +175.8 and
++174.8 ps at 0.9 GHz, each from ``be_train_valid`` to ``u_update.record``.
+Worst hold is +7.4 ps (base, shift mode at FF, ``scan_in[1]`` to
+``spare_c086_flop``) and +8.7 ps (strip, ``u_ftq.g_entry[2].entry[75]`` to
+``g_entry[18].entry[74]``) at both clocks. These are the figures of 1.4, since
+the layouts are the same, and the release runs of the working folder
+(``build/signoff/wf141-*``) gave them again. The *Release 1.4.1* run record
+gives the release run from a clean clone.
 
 How it is built
 ~~~~~~~~~~~~~~~
