@@ -42,7 +42,12 @@ Records:
 - ``release_1.3.rst``: the release run of release 1.3, all eight runs
 - ``eco2.rst``: release 1.4, late change 2 in metal only on both 1.3
   databases: the patch, the routing of the touched nets, the placement of the
-  gated drop and the sign-off of the four 1.4 runs
+  gated drop and the sign-off of the four 1.4 runs, and for release 1.4.1
+  the exception list, the strip tries and their sign-off
+- ``release_1.4.rst``: the release run of release 1.4, open on the frozen
+  check's M1 item
+- ``release_1.4.1.rst``: the release run of release 1.4.1, all twelve runs
+  and the four release runs of 1.4.1
 
 ``signoff.csv`` holds the figures of the last full sign-off run of each
 outline, of each outline's ECO (``trumpeter_bpu-eco1-base`` and ``-strip``)
