@@ -1,0 +1,25 @@
+# Trumpeter-BPU release 1.5, base outline: the power-recovered stepping, a new
+# implementation of the release 1.4.1 function in the kept base outline, held
+# to the 1.0 GHz grade's limits
+include = "signoff/trumpeter_bpu-1ghz.limits.toml"
+
+# Die of the base outline, as for 1.1 to 1.4.1: 270.86 x 170.91 um
+[[goal]]
+figure = "die_area_um2"
+max = 46300
+
+# Power at the workload, at least 10% below release 1.4.1 in either outline
+# (87.1 mW base, 87.6 mW strip)
+[[goal]]
+figure = "power_mw"
+max = 78.0
+
+# The workload as in release 1.4.1, cycle for cycle, and measured as a whole
+[[goal]]
+figure = "bench_cycles"
+min = 40139
+max = 40139
+
+[[goal]]
+figure = "workload_ns"
+min = 38900
