@@ -49,3 +49,7 @@ export HOLD_REPAIR_ARGS := -hold_missed_only
 
 # Simulation: compiles and runs at once, in four states
 SIMULATE = poppy sim
+
+# The same on one thread for the run and one for its build, which by default
+# takes every processor, for the many short runs of the mutants and counts
+SIMULATE_SERIAL = poppy sim --threads 1 --build-threads 1
