@@ -2,8 +2,8 @@
 #
 #   make place OUTLINE=base|strip    the flow through detailed placement
 #   make cts route eco final         clock tree, routing, the ECO round and the GDS
-#   make signoff [OUTLINE=...]       every level (1.0, 1.1, 1.2, 1.3, 1.4.1 at both clocks) of both outlines from a
-#                                    clean checkout, the sign-off command and the layout's own checks
+#   make signoff [OUTLINE=...]       every level (1.0, 1.1, 1.2, 1.3, and 1.4.1 and 1.5 at both clocks) of both
+#                                    outlines from a clean checkout, the sign-off command and the layout's own checks
 #   make eco-final OUTLINE=...       late change 1 on the outline's routed layout
 #   make eco-signoff OUTLINE=...     its sign-off and own checks
 #   make final LEVEL=1ghz OUTLINE=.. the 1.0 GHz grade (release 1.2), a new implementation
@@ -12,6 +12,9 @@
 #   make spares-signoff OUTLINE=...  its sign-off and own checks
 #   make final LEVEL=eco2 OUTLINE=.. late change 2 in metal only on the 1.3 database (release 1.4)
 #   make eco2-signoff OUTLINE=... PART=1ghz|900mhz  its sign-off at either part's limits, and own checks
+#   make final LEVEL=lp OUTLINE=...  the macros' clocks gated (release 1.5), a new implementation
+#   make lp-signoff OUTLINE=... PART=1ghz|900mhz  its sign-off at either part's limits, and own checks
+#   make power-breakdown power-counts  power by kind and unit, and the macros' access counts
 #   make scan-check                  scan shift simulation of the final netlist
 #   make targets-final               floorplan, scan and layer targets of the routed layout
 #   make test                        what CI runs: sign-off's function checks, the flow and its checks
@@ -20,8 +23,9 @@
 #   make kept-pins                   pins of the two outlines compared
 #   make picture OUTLINE=base|strip  a PNG of the routed layout (LEVEL=eco1: of its ECO,
 #                                    LEVEL=1ghz: of the grade, LEVEL=spares: of release 1.3)
-#   make views [OUTLINE=base|strip]  hand-off views, of both 1.4 layouts for both parts by default
-#                                    (LEVEL=eco2 PART=1ghz or 900mhz for one); VIEW_LEVEL=spares
+#   make views [OUTLINE=base|strip]  hand-off views, of both 1.5 layouts for both parts by default
+#                                    (LEVEL=lp PART=1ghz or 900mhz for one); VIEW_LEVEL=eco2 gives
+#                                    release 1.4.1's, VIEW_LEVEL=spares
 #                                    gives release 1.3's, VIEW_LEVEL=1ghz 1.2's, VIEW_LEVEL=eco1 1.1's,
 #                                    and LEVEL= with OUTLINE a 1.0 layout's
 #   make views-case                  the views read-back check on a broken copy
@@ -63,6 +67,20 @@ GRADE_SETTINGS_READ := flow/grade/1ghz.tcl
 SPARE_STAGE := flow/spares.tcl
 endif
 LAYOUT_DIR := $(BUILD)/$(LEVEL)-$(OUTLINE)
+else ifeq ($(LEVEL),lp)
+# Release 1.5 (LEVEL=lp) is a new implementation of late change 2's RTL with
+# the macros' clock gates (lp/rtl.patch), with the grade's constraints, the
+# spare stage of 1.3 and the stage that drives the macros' gates from the
+# clock tree
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("lp/design.json"))["files"]))')
+RTL_SOURCE := $(BUILD)/lp/src/applied.sha
+CONSTRAINTS := constraints/1ghz
+export GRADE_SETTINGS := flow/grade/lp.tcl
+GRADE_SETTINGS_READ := flow/grade/spares.tcl flow/grade/1ghz.tcl
+SPARE_STAGE := flow/spares.tcl
+MACRO_GATE_STAGE := flow/macro_gates.tcl
+SYNTH_DIR := $(BUILD)/lp/synth
+LAYOUT_DIR := $(BUILD)/lp-$(OUTLINE)
 else
 RTL_SOURCE :=
 export GRADE_SETTINGS :=
@@ -75,6 +93,11 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 # Release 1.4 (LEVEL=eco2) is one layout for two parts: PART=1ghz takes the
 # grade's constraints, PART=900mhz those of the 0.9 GHz part, for its views
 ifeq ($(LEVEL),eco2)
+PART ?= 1ghz
+CONSTRAINTS := constraints$(if $(filter 900mhz,$(PART)),,/1ghz)
+endif
+# Release 1.5 is also one layout for the two parts; PART=900mhz serves its views
+ifeq ($(LEVEL),lp)
 PART ?= 1ghz
 CONSTRAINTS := constraints$(if $(filter 900mhz,$(PART)),,/1ghz)
 endif
@@ -143,7 +166,7 @@ $(LAYOUT_DIR)/placed.odb: $(LAYOUT_DIR)/placed.sha
 	  $(LAYOUT) flow/place.tcl > $(LAYOUT_DIR)/place.log 2>&1
 
 $(LAYOUT_DIR)/cts.sha: $(LAYOUT_DIR)/placed.odb FORCE
-	$(call inputs,$(LAYOUT_DIR)/placed.odb $(LAYOUT_COMMON) flow/cts.tcl,CTS_ARGS=$(CTS_ARGS))
+	$(call inputs,$(LAYOUT_DIR)/placed.odb $(LAYOUT_COMMON) flow/cts.tcl $(MACRO_GATE_STAGE),CTS_ARGS=$(CTS_ARGS))
 
 $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.sha
 	START=$(LAYOUT_DIR)/placed.odb SDC=$(CONSTRAINTS)/func.sdc RESULTS=$(LAYOUT_DIR) \
@@ -196,7 +219,8 @@ RELEASE_VARIANT_strip :=
 SIGNOFF_OUT = $(BUILD)/signoff/full-$(OUTLINE)
 SIGNOFF_JOBS ?= 2
 SIGNOFF_RUNS := $(foreach outline,$(OUTLINES),signoff-run-$(outline) eco-signoff-run-$(outline) \
-  grade-signoff-run-$(outline) spares-signoff-run-$(outline) eco2-signoff-run-$(outline) eco2-900mhz-signoff-run-$(outline))
+  grade-signoff-run-$(outline) spares-signoff-run-$(outline) eco2-signoff-run-$(outline) eco2-900mhz-signoff-run-$(outline) \
+  lp-signoff-run-$(outline) lp-900mhz-signoff-run-$(outline))
 LAYOUT_RUNS := $(foreach outline,$(OUTLINES),layouts-$(outline))
 
 # A sign-off run reads runs/signoff.csv at its start and writes it whole at
@@ -215,6 +239,7 @@ signoff:
 	$(MAKE) --no-print-directory grade-kept-pins || status=1; \
 	$(MAKE) --no-print-directory spares-kept-pins || status=1; \
 	$(MAKE) --no-print-directory eco2-kept-pins || status=1; \
+	$(MAKE) --no-print-directory lp-kept-pins || status=1; \
 	$(MAKE) --no-print-directory signoff-records || status=1; \
 	exit $$status
 else
@@ -235,6 +260,7 @@ layouts:
 	$(MAKE) --no-print-directory eco-synth LEVEL=
 	$(MAKE) --no-print-directory synth LEVEL=$(GRADE)
 	$(MAKE) --no-print-directory eco2-synth LEVEL=
+	$(MAKE) --no-print-directory synth LEVEL=$(LP)
 	$(MAKE) --no-print-directory -j 2 $(LAYOUT_RUNS)
 
 $(LAYOUT_RUNS): layouts-%:
@@ -244,6 +270,7 @@ $(LAYOUT_RUNS): layouts-%:
 	$(MAKE) --no-print-directory final OUTLINE=$* LEVEL=$(SPARES)
 	$(MAKE) --no-print-directory final OUTLINE=$* LEVEL=$(ECO2)
 	$(if $(RELEASE_VARIANT_$*),$(MAKE) --no-print-directory final OUTLINE=$* LEVEL=$(ECO2) ECO2_VARIANT=$(RELEASE_VARIANT_$*))
+	$(MAKE) --no-print-directory final OUTLINE=$* LEVEL=$(LP)
 
 $(filter signoff-run-%,$(SIGNOFF_RUNS)): signoff-run-%:
 	$(MAKE) --no-print-directory signoff OUTLINE=$* LEVEL=
@@ -263,9 +290,16 @@ $(filter eco2-signoff-run-%,$(SIGNOFF_RUNS)): eco2-signoff-run-%:
 $(filter eco2-900mhz-signoff-run-%,$(SIGNOFF_RUNS)): eco2-900mhz-signoff-run-%:
 	$(MAKE) --no-print-directory eco2-signoff OUTLINE=$* LEVEL= PART=900mhz ECO2_VARIANT=$(RELEASE_VARIANT_$*)
 
+$(filter lp-signoff-run-%,$(SIGNOFF_RUNS)): lp-signoff-run-%:
+	$(MAKE) --no-print-directory lp-signoff OUTLINE=$* LEVEL= PART=1ghz
+
+$(filter lp-900mhz-signoff-run-%,$(SIGNOFF_RUNS)): lp-900mhz-signoff-run-%:
+	$(MAKE) --no-print-directory lp-signoff OUTLINE=$* LEVEL= PART=900mhz
+
 # Every run of make signoff has its rows in runs/signoff.csv
 SIGNOFF_NAMES := $(foreach outline,$(OUTLINES),$(DESIGN)-$(outline) $(DESIGN)-eco1-$(outline) \
-  $(DESIGN)-1ghz-$(outline) $(DESIGN)-spares-$(outline) $(DESIGN)-eco2-$(outline) $(DESIGN)-eco2-900mhz-$(outline))
+  $(DESIGN)-1ghz-$(outline) $(DESIGN)-spares-$(outline) $(DESIGN)-eco2-$(outline) $(DESIGN)-eco2-900mhz-$(outline) \
+  $(DESIGN)-lp-$(outline) $(DESIGN)-lp-900mhz-$(outline))
 .PHONY: signoff-records
 signoff-records:
 	@for name in $(SIGNOFF_NAMES); do \
@@ -313,12 +347,14 @@ signoff-quick: final
 
 # What CI runs on every landing: the function checks of 1.0, the ECO's
 # four-state run and early run, the grade's and 1.3's lock and design checks,
-# and the early run of 1.3 (the grade's flow with the spare stage). The
+# the early run of 1.3 (the grade's flow with the spare stage), and for 1.5
+# the bench checks, own simulations and mutants, the flow through placement
+# of the base outline with its early run, and the gates' test enables. The
 # bench, coverage and mutants of the patched copy (make eco-bench) only repeat
 # checks on locked, unchanged sources, and run in the sign-off runs of 1.1,
 # 1.2 and 1.3 that make signoff makes.
 test: bench reset-check ci eco-four-state eco-early grade-bench spares-bench spares-early eco2-bench eco2-mutants \
-  eco2-mutants-case
+  eco2-mutants-case lp-bench lp-bench-sim lp-mutants lp-mutants-case lp-reset-check lp-early lp-gate-scan lp-gate-scan-case
 
 # The testbench and its mutants, by the sign-off command's function checks
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
@@ -389,7 +425,8 @@ targets-case: $(LAYOUT_DIR)/placed.odb
 # from the kit's Liberty; it must also fail on the netlist whose chain
 # tests/cases/broken_scan_chain.py cuts
 SCAN_DIR := $(FINAL_DIR)/scan
-SCAN_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_L.sv
+SCAN_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_L.sv \
+  $(if $(filter lp,$(LEVEL)),tests/models/ICGx4_ASAP7_75t_L.sv)
 CELL_LIBERTY = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_*.lib) \
   $(foreach group,INVBUF SIMPLE AO OA,$(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib.gz)))
 SCAN_RUN = $(SIMULATE) $(SCAN_DIR)/cells.v $(SCAN_MODELS) $(1) tests/scan/scan_shift_tb.sv --top scan_shift_tb \
@@ -428,10 +465,14 @@ PICTURE_MARKS_spares = MARK_SLVT=1 MARK_CELLS=$(FINAL_DIR)/spares.tsv MARK_LABEL
   PICTURE_TITLE="$(DESIGN) release 1.3 (1.0 GHz, spares)"
 PICTURE_MARKS_eco2 = MARK_CELLS=$(FINAL_DIR)/patch.tsv MARK_LABEL="spares taken by late change 2" \
   PICTURE_TITLE="$(DESIGN) release 1.4 (metal-only change)"
+PICTURE_MARKS_lp = MARK_CELLS=$(FINAL_DIR)/macro_gates.tsv MARK_LABEL="macro clock gates" \
+  PICTURE_TITLE="$(DESIGN) release 1.5 (macro clocks gated)"
 picture:
 	@test -s $(FINAL_DIR)/final.def || { echo "$(FINAL_DIR)/final.def is missing: build the layout first"; exit 1; }
 	$(if $(filter eco1,$(LEVEL)),python3 flow/eco_cells.py $(BUILD)/$(OUTLINE)/final.def $(FINAL_DIR)/final.def \
 	  $(FINAL_DIR)/patch_reasons.tsv > $(FINAL_DIR)/eco_cells.tsv)
+	$(if $(filter lp,$(LEVEL)),grep -o '^ *- u_[a-z0-9]*_gate[0-9]*\.u_icg ' $(FINAL_DIR)/final.def | awk '{print $$2}' \
+	  > $(FINAL_DIR)/macro_gates.tsv && test $$(wc -l < $(FINAL_DIR)/macro_gates.tsv) -eq 16)
 	LAYOUT_DEF=$(FINAL_DIR)/final.def PICTURE=$(FINAL_DIR)/final.png PICTURE_WIDTH=1200 $(PICTURE_MARKS_$(LEVEL)) \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 	grep '^picture:' $(FINAL_DIR)/picture.log || true
@@ -456,7 +497,8 @@ VIEW_CHECK = LAYOUT_DEF=$(FINAL_DIR)/final.def openroad -no_splash -threads 1 -e
 
 .PHONY: views-all views-case
 
-# Without OUTLINE on the command line, both outlines of release 1.3
+# Without OUTLINE on the command line, both outlines of the level that
+# VIEW_LEVEL names (release 1.5 by default)
 ifeq ($(origin OUTLINE),file)
 views: views-all
 else
@@ -466,8 +508,8 @@ views: $(VIEW_FILES)
 	grep '^views: .* read back' $(VIEWS_DIR)/check.log
 endif
 
-VIEW_LEVEL ?= eco2
-VIEW_PARTS := $(if $(filter eco2,$(VIEW_LEVEL)),1ghz 900mhz,1ghz)
+VIEW_LEVEL ?= lp
+VIEW_PARTS := $(if $(filter eco2 lp,$(VIEW_LEVEL)),1ghz 900mhz,1ghz)
 VIEW_VARIANT = $(if $(filter eco2,$(VIEW_LEVEL)),ECO2_VARIANT=$(RELEASE_VARIANT_$(1)))
 views-all:
 	$(foreach outline,$(VIEW_OUTLINES),$(foreach part,$(VIEW_PARTS),$(MAKE) --no-print-directory views OUTLINE=$(outline) LEVEL=$(VIEW_LEVEL) PART=$(part) $(call VIEW_VARIANT,$(outline)) &&)) true
@@ -528,3 +570,6 @@ include grade/spares.mk
 
 # Release 1.4, late change 2 in the metal layers of the 1.3 database
 include eco2/eco2.mk
+
+# Release 1.5, the macros' clocks gated, a new stepping
+include lp/lp.mk

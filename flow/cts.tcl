@@ -11,7 +11,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # The macros' clock pins are sinks of the same tree, balanced with the flops
-# that feed and capture them.
+# that feed and capture them. Where a level gates each macro's clock, its
+# settings name a stage that takes the gates off the clock for the tree
+# builder and joins them to the built tree (macro_gate_stage).
+if {[info exists macro_gate_stage]} {
+  source $macro_gate_stage
+  macro_gates_off_clock
+}
 set tree_options {}
 if {[info exists ::env(CTS_ARGS)]} {
   set tree_options $::env(CTS_ARGS)
@@ -23,6 +29,9 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+if {[info exists macro_gate_stage]} {
+  macro_gates_on_tree $macro_gate_reach $results/macro_gates.txt
+}
 
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10

@@ -81,12 +81,16 @@ spares-early:
 	signoff run $(SPARES_CONFIG) -D outline=$(OUTLINE) --early $(SPARES_LAYOUT)/placed.def
 
 # The tapeout database: a metal-only change starts only from 1.3 layouts whose
-# DEF and netlist are those that the layout record holds
-tapeout-database: spares-final
-	grep '  build/$(SPARES)-$(OUTLINE)/' $(LAYOUT_HASHES) | sed 's#  build/#  $(BUILD)/#' > $(SPARES_LAYOUT)/record.sha256
-	test -s $(SPARES_LAYOUT)/record.sha256
-	sha256sum --check --strict $(SPARES_LAYOUT)/record.sha256
-	@echo "$(SPARES_LAYOUT) is the database of the masks"
+# DEF and netlist are those that the layout record holds. TAPEOUT_LEVEL=lp
+# builds and checks release 1.5's in the same way.
+TAPEOUT_LEVEL ?= $(SPARES)
+TAPEOUT_LAYOUT = $(BUILD)/$(TAPEOUT_LEVEL)-$(OUTLINE)
+tapeout-database:
+	$(MAKE) --no-print-directory final OUTLINE=$(OUTLINE) LEVEL=$(TAPEOUT_LEVEL)
+	grep '  build/$(TAPEOUT_LEVEL)-$(OUTLINE)/' $(LAYOUT_HASHES) | sed 's#  build/#  $(BUILD)/#' > $(TAPEOUT_LAYOUT)/record.sha256
+	test -s $(TAPEOUT_LAYOUT)/record.sha256
+	sha256sum --check --strict $(TAPEOUT_LAYOUT)/record.sha256
+	@echo "$(TAPEOUT_LAYOUT) is the database of the masks"
 
 # Removal slack of the rst_n and ring_rst_n releases with no input delay, in
 # the session of each corner's timing model, into reset_removal.txt of the
