@@ -123,3 +123,7 @@ include lp/checks.mk
 
 # Power by kind and unit, and the macros' access counts on the workload
 include lp/power.mk
+
+# The macros' clock arrivals against their flops, hold into them and the
+# gates' enable checks, in 1.4.1 and 1.5
+include lp/clocks.mk
