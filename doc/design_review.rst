@@ -13,7 +13,9 @@ from one reading of its section on the 1.0 GHz speed grade. R24 to R26 came
 from one reading of the plan's section on spare cells. R27 to R29 are
 findings on the plan's section on late change 2, which makes the change in
 the metal layers of the 1.3 database, and R30 and R31 on its section on
-release 1.4.1, which signs that change off.
+release 1.4.1, which signs that change off. R32 to R36 came from one reading
+of its section on release 1.5, which gates each macro's clock with its chip
+enable.
 
 The last column names the check that must cover each fix. A "bench run" is a
 run of the self-checking testbench, and its name here gives the run's subject.
@@ -397,3 +399,96 @@ run of the self-checking testbench, and its name here gives the run's subject.
        keeps both 1.4 layouts, which still match the record.
      - the layout record check of ``make signoff`` (``make
        layouts-as-before``)
+   * - R32, an exact gate breaks the testbench's L2 read count
+     - Late change 1's bench patch counts, inside the L2 macro model, each
+       read as a lookup read unless the macro's next clock edge writes the
+       same row, and fails on a lookup read counted more than 8 cycles after
+       ``CONTROL.l2_disable`` is set. With the switch clear, an L1 miss reads
+       all eight L2 ways at cycle t. The switch is then set, and a training
+       write reads way 7 for its read-modify-write at a cycle u more than 8
+       cycles later. With a gate that passes only the chip enable's cycles,
+       u is way 7's first edge since t, so the read of t is counted at u and
+       six of the twelve bench runs fail on correct RTL. The model would also
+       hold the last read where it now reads X.
+     - high
+     - Each gate also passes the edge after every access (enabled by the
+       chip enable or its copy from the cycle before), so the model and the
+       bench's count see the same sequence as with an ungated clock. The
+       further idle edges change nothing in the model.
+     - ``make lp-bench-sim``, whose five switch runs pass on the 1.5 RTL
+       and print their L2 read counts, and ``lp_mutant_no_trailing_edge``
+       in ``make lp-mutants``, killed by bench run ring on the L2 read count
+   * - R33, the x1 gate cannot drive a macro's clock pin
+     - ``bpu_clock_gate`` uses ``ICGx1``, the flow keeps ``ICG*`` cells from
+       repair, and the tree builder puts no buffer on a net with one sink.
+       Into the macro's 25 fF clock pin the x1 gate gives about 187 ps of
+       transition at TT, against the sign-off's 60 ps at a clock pin, and
+       about 290 ps at SS, against the macro's maximum transition of
+       0.227 ns, with about 139 ps of delay at SS.
+     - high
+     - The macros' gates are ``ICGx4_ASAP7_75t_L`` (about 43 ps at TT and
+       48 ps of delay at SS), in a module of their own
+       (``bpu_macro_clock_gate``), so that ``bpu_clock_gate`` and the earlier
+       releases stay as they were. The gate's delay is taken from the clock
+       tree above it.
+     - the cell check of ``make lp-gate-scan`` (every macro gate ICGx4 or
+       ICGx5 on exactly one macro clock pin) and its ICGx1 copy in ``make
+       lp-gate-scan-case``, and the electrical and clocks checks of the four
+       1.5 runs
+   * - R34, the reads that the plan called wasted are used
+     - Block B misses L1, its L2 grant comes at t+1 and a redirect cancels
+       B. 1.4.1 still refills L1 with B at t+4, since ``refill_valid`` uses
+       the capture's valid, so B later hits L1. Dropping that read and refill
+       sends B through the L2 again, its entry comes 4 cycles later with
+       ``source`` 1 instead of 0, and the workload's 40,139 cycles move.
+       Dropping only the chip enable and keeping the grant writes an older
+       row's entry into L1 as B's. All four counter banks' values go out
+       with each queue entry and into the prediction of an L2 hit.
+     - high
+     - No read is removed, and the saving comes from idle cycles. Only an L1
+       read whose lookup a redirect cancels could lose its chip enable, where
+       the enable has slack, never its grant and with no cycle added.
+       Release 1.5 keeps those reads too, since the saving from idle cycles
+       is well inside the target.
+     - the workload's cycle count and figures in ``make lp-bench-sim``,
+       against 1.4.1's, and the ``bench_cycles`` goal of the four 1.5 runs
+   * - R35, two planned mutants cannot be caught, and a reset force fails
+       the edge check
+     - A reset force raises a macro's clock at the first edge of a core
+       reset in mid-traffic while an idle way's chip enable is 0, so a check
+       that edges follow the chip enable fails in the reset runs on correct
+       RTL. From the second reset edge on, the initialization sweep holds
+       every chip enable high anyway. The planned mutant "reset force
+       dropped" changes only that edge, and "test enable dropped" changes
+       only how the macros are clocked in scan shift, which no chain
+       observes while the bench holds ``scan_en`` at 0. No bench run can
+       catch either.
+     - medium
+     - The macros' gates have no reset force, and the trailing edge covers
+       the first reset edge. The mutants are an enable stuck at 1, stuck at
+       0, a neighbour's enable and the trailing edge dropped. A netlist check
+       traces each macro gate's test enable to ``scan_en`` and is seen to
+       fail on broken copies.
+     - ``make lp-mutants`` (all four killed), ``make lp-mutants-case`` (a
+       comment-only patch survives), ``make lp-gate-scan-case`` (five broken
+       copies, each found at its gate) and ``make lp-reset-check``
+   * - R36, the plan had the enables' sources backwards, and its registered
+       fallback could miss a read
+     - The plan took the L2 ways' enables as registered and the L1 ways' as
+       late. The L1 request is formed from flops (``lookup_req = p1_valid &
+       room & cfg.predict``), while the L2 ways' chip enables include the
+       training write's go, which depends on the grant and on the heads of the
+       fill buffer and the update queue. A registered "not waiting" flag formed
+       from the queue's free count is 0 in the first cycle after the queue
+       frees, while the grant is 1 in that cycle, so the macros are not clocked
+       and P2 compares an older row.
+     - medium
+     - Each gate is enabled by its own macro's chip enable, combinational
+       from the arbiter's grant, and the enable is timed as a clock gating
+       check at SS (+215 ps worst in the base after placement). A registered
+       enable would have to be formed from next-state values, so that it is
+       high whenever the chip enable is.
+     - the gate's edge check in every run of ``make lp-bench-sim`` and of
+       the sign-off's bench on the RTL, ``lp_mutant_neighbour_enable``
+       (killed by the bench alone), and the gating checks of the four 1.5
+       runs

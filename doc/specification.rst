@@ -1385,3 +1385,255 @@ applied, in ``build/eco2/src``, synthesized with the frozen script and the
 grade's constraints (``make eco2-synth``). ``make eco2-signoff OUTLINE=...
 PART=1ghz`` (or ``900mhz``) runs one sign-off with the layout's own checks,
 and ``make signoff`` runs all four beside those of the earlier releases.
+
+Release 1.5: the macros' clocks gated
+-------------------------------------
+
+Release 1.5 is a new stepping with the function of release 1.4.1, cycle for
+cycle: the 1.0 RTL with late change 1 and late change 2, both now made in the
+RTL. It is a new implementation of that RTL, with the spare cells of the 1.3
+stage, in each outline's 1.3 abstract (the die, the signal pins of all four
+edges in the same order and the M9 straps), so it drops into the chip's
+floorplan in place of the earlier layouts. One layout of each outline serves
+both parts and is signed off at 1.0 GHz and at 0.9 GHz.
+
+The stepping is made for power. At the workload 1.4.1 draws 87.1 mW (base)
+and 87.6 mW (strip) at 1.0 GHz, and 78.6 and 79.0 mW at 0.9 GHz. In the base
+at 1.0 GHz the sign-off's figure splits as follows (``make power-breakdown``
+on the 1.4.1 sign-off runs):
+
+========================================================  =====
+part                                                      mW
+========================================================  =====
+macros' clock pins (16 x 2.69 pJ a cycle at 1.0 GHz)      43.0
+macros, the specification's static figure                 35.6
+macros, other pins and leakage                            2.3
+standard cells (clock tree, flops, logic and leakage)     6.2
+total                                                     87.1
+========================================================  =====
+
+The kit's macro model charges 1.345 pJ at the clock pin on each edge, rising
+and falling, whether the chip enable is high or not. The static figure
+(1.667 mW a 256x64 and 2.778 mW a 256x128 macro at 1.0 GHz) is the
+specification's, and no change of the design moves it. The standard cells
+leak little at TT, so a Vt swap would recover almost nothing and is not made.
+The clock pins are the one large share left, and release 1.5 gates each
+macro's clock with its own chip enable.
+
+The gates
+~~~~~~~~~
+
+Each macro is clocked through a gate of its own, ``bpu_macro_clock_gate``,
+which stands in ``trumpeter_bpu`` beside the macro's wrapper. The wrapper now
+takes the gated clock (``btb_clk``, ``counter_clk`` or ``l2_clk``):
+
+=============================  ==============================  =======================
+gates                          enabled by                      clocking
+=============================  ==============================  =======================
+``u_l1_gate0`` to ``3``        ``btb_ce[0]`` to ``[3]``        ``u_l1_way0`` to ``3``
+``u_counter_gate0`` to ``3``   ``counter_ce[0]`` to ``[3]``    ``u_counter0`` to ``3``
+``u_l2_gate0`` to ``7``        ``l2_ce[0]`` to ``[7]``         ``u_l2_way0`` to ``7``
+=============================  ==============================  =======================
+
+A flop, ``ce_last``, holds the chip enable for one cycle, with the
+synchronous core reset of the other core flops. The integrated clock gate is
+enabled by ``ce | ce_last``, so the macro takes a clock edge wherever its
+chip enable is high at that edge or was high at the edge before. For example,
+for a macro read at edges 3 and 4 and idle after them:
+
+=================  ===  ===  ===  ===  ===  ===
+edge               2    3    4    5    6    7
+=================  ===  ===  ===  ===  ===  ===
+``ce``             0    1    1    0    0    0
+``ce_last``        0    0    1    1    0    0
+edge at the macro  no   yes  yes  yes  no   no
+=================  ===  ===  ===  ===  ===  ===
+
+Edge 5 is the trailing edge. By then the logic has taken the data of the
+read at edge 4, since it uses a macro's read data only in the cycle after the
+read. The locked
+macro model sets its read data to X at the first edge after an access, and
+the testbench's monitor decides at that edge whether an L2 read was a lookup
+read or the first half of a read-modify-write. Without the trailing edge the
+model would hold the last read, and the monitor would count a lookup read only
+at the macro's next access, which may come many cycles later with
+``CONTROL.l2_disable`` set. Late change 1's switch runs would then fail on
+correct RTL (design review R32). Every idle edge after the trailing edge
+leaves the model as it is, so removing them is invisible to the testbench.
+
+The gate has no reset force, unlike ``bpu_clock_gate``. From the second edge
+of a core reset on, the initialization sweep holds every chip enable high,
+and at the first edge the trailing edge passes whatever access came just
+before. A force would pass that first edge to an idle macro, which the gate's
+edge check counts as an error (R35).
+
+The test enable is ``scan_en``, so in scan shift the gates are open and the
+macros are clocked as before. The testbench holds ``scan_en`` low and no scan
+chain runs through a macro, so no simulation shows the test enable at work.
+A netlist check traces it to ``scan_en`` instead (*Trumpeter-BPU
+verification*, section Release 1.5).
+
+The cell is ``ICGx4_ASAP7_75t_L``. The gate's only load is the macro's
+clock pin of 25 fF, and the tree builder puts no buffer on a net with one
+sink. The ``ICGx1`` of ``bpu_clock_gate`` would give about 187 ps of
+transition into that pin at TT, against the sign-off's 60 ps at a clock pin,
+and about 290 ps at SS, against the macro's maximum transition of 0.227 ns
+(R33). The x4 gives about 43 ps at TT and about 48 ps of delay at SS, and the
+flow measured 59 to 67 ps of gate delay at SS on estimated wires. The macro
+gates have a module of their own, so ``bpu_clock_gate`` keeps its ``ICGx1``
+and the earlier releases rebuild as before.
+
+The enables and their timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each gate is enabled by its own macro's chip enable, the signal that reaches
+the macro's ``ce`` pin, and no read is dropped. Every L2 lookup read is used,
+because a block that a redirect flushes still refills L1 from it, and the
+values of all four counter banks go out with each queue entry and into the
+prediction of an L2 hit (R34). The saving comes from idle cycles alone. The
+only reads that no stage takes are L1 reads in a cycle whose lookup a redirect
+cancels. Such a read could lose its chip enable where the enable has slack,
+as long as the grant stays and no cycle is added. Release 1.5 keeps these
+reads, because the saving from idle cycles is well inside the target.
+
+The chip enables are combinational. Those of the L1 ways and counter banks
+come from the lookup grant, whose request is formed from flops. Those of the
+L2 ways include the go of a training write, which depends on the grant and on
+the heads of the fill buffer and the update queue. A registered enable would
+have to be formed from next-state values to be high in every cycle in which
+the chip enable is. For example, a "not waiting" flag registered from the
+queue's free count is 0 in the first cycle after the queue frees, while the
+grant is 1, so the macros would miss a read that P2 uses (R36).
+
+The enable is timed as a clock gating setup check at the gate's clock pin at
+SS. That edge comes earlier than the macro's by the gate's delay, so the
+enable has less time than the chip enable has at the macro. The flow's timer
+gives the worst gating slack at SS as +215.4 ps in the base and +187.7 ps in
+the strip after placement (ideal clocks), and +128.6 ps and +142.5 ps on the
+routed layouts with their own extraction (``make macro-clocks`` on the
+layouts of commit 905b1f4). The sign-off's figures are in the run record
+*Power of release 1.4.1 and the macros' clock gates*, section Release 1.5.
+
+Clock balance
+~~~~~~~~~~~~~
+
+The macros' clock pins stay balanced with the flops that feed and capture
+them. The loop's long path runs from a macro's read to the lookup address
+flops, so a macro clock that arrived one gate delay late would take that delay
+from the loop. The macros' address and data inputs, which need about 50 ps of
+hold, would need more. Each gate is therefore driven from an earlier point of
+the tree, so that its delay is taken from the tree above it.
+
+The tree builder counts a gate's clock pin as an ordinary sink and would
+balance it with the flops. A stage in the clock tree step
+(``flow/macro_gates.tcl``, named by ``flow/grade/lp.tcl``) takes the 16
+gates' clock pins off the clock before the tree is built. After the tree, it
+joins each gate to the tree net, driven within 100 um of the gate, whose
+arrival at SS brings the macro's clock pin closest to the flops' mean
+arrival. A net's own load and wire move its arrival, so the best eight
+candidates of each gate are tried on the timer, in two passes over the 16
+gates. The stage writes ``build/lp-OUTLINE/macro_gates.txt``. The layouts of
+commit 905b1f4 gave, at SS on estimated wires after the tree:
+
+===================================  ===================  ===================
+figure                               base                 strip
+===================================  ===================  ===================
+flops' mean clock arrival            306.7 ps             301.4 ps
+gate delay                           59.4 to 67.2 ps      58.8 to 65.3 ps
+macro clock pin against that mean    -23.2 to +23.5 ps    -8.3 to +16.1 ps
+===================================  ===================  ===================
+
+On the routed layouts with their own extraction (``make macro-clocks``),
+each macro's clock pin against the mean of the flops that launch into it lies
+within -32.7 to +18.2 ps at SS in the base (mean +2.7 ps; 1.4.1 had -15.2 to
++7.3 ps) and -13.2 to +15.6 ps in the strip (1.4.1: -14.8 to +1.1 ps). The
+base's widest is ``u_l2_way6``, which the stage had already left 23.2 ps
+early on estimated wires, since none of the nets it tried came closer. Hold into the macros is met at FF through the gates in
+both modes, with at least 11.0 ps (base) and 15.0 ps (strip) by the flow's
+timer, against 12.4 and 16.0 ps in 1.4.1.
+
+Saving
+~~~~~~
+
+A gate saves 2.69 pJ in each cycle in which it blocks the macro's clock, so
+the expected saving is 2.69 pJ times the clock times the share of cycles
+removed, summed over the 16 macros. The shares come from the workload run of
+the locked testbench on the 1.5 RTL with a monitor bound into the macro models
+(``make power-counts``), and the gates' and their flops' own power from the
+flow's timer at TT (``make power-saving``):
+
+=====================  ========================  ========================
+macros                 cycles passed, 1.0 GHz    saving, 1.0 / 0.9 GHz
+=====================  ========================  ========================
+L1 BTB ways (4)        85.0%                     1.6 / 1.4 mW
+counter banks (4)      85.2%                     1.6 / 1.4 mW
+L2 ways (8)            2.95%                     20.9 / 18.8 mW
+all 16                 44.0%                     24.1 / 21.7 mW
+=====================  ========================  ========================
+
+The L2 ways give most of it, as they are read only on an L1 miss and written
+only by fills and training. The gates and their flops cost 0.13 mW back at
+1.0 GHz and 0.12 mW at 0.9 GHz.
+
+==========================  ============  ============  ============  ============
+power at the workload, mW   base, 1.0     strip, 1.0    base, 0.9     strip, 0.9
+                            GHz           GHz           GHz           GHz
+==========================  ============  ============  ============  ============
+1.4.1, sign-off             87.1          87.6          78.6          79.0
+1.5, expected               63.1          63.6          57.1          57.5
+project's target            66.0          66.0          59.5          59.5
+specification's limit       78.0          78.0          70.5          70.5
+==========================  ============  ============  ============  ============
+
+The limits ask for at least 10% less than 1.4.1 in either outline at each
+clock. The project's target is the strip's expected figure plus 2 mW, rounded
+up to half a milliwatt, which leaves room for what a new synthesis, placement
+and clock tree change in the standard cells. The measured power of 1.5 is
+that of its four sign-off runs, given in the run record *Power of release
+1.4.1 and the macros' clock gates*, section Release 1.5, and in the README's
+table of targets.
+
+The kit's macro model
+~~~~~~~~~~~~~~~~~~~~~
+
+The saving rests on the kit's macro model, which charges the clock pin the
+same energy whether the chip enable is high or low. A production SRAM's
+Liberty usually charges much less clock energy while the chip enable is low,
+and the gate then saves mainly the clock tree's load and the macro's input
+clock buffer. The saving must be measured again with the production macro's
+views.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+The level is ``lp``. ``make lp-source`` copies the frozen ``rtl/``, ``tb/``
+and ``model/`` to ``build/lp/src`` and applies late change 1's patches, late
+change 2's and ``lp/rtl.patch``, which adds ``rtl/bpu_macro_clock_gate.sv``
+and the 16 gates. ``make lp-synth`` synthesizes the copy with the grade's
+constraints into ``build/lp/synth``. ``make final LEVEL=lp OUTLINE=base`` (or
+``strip``) runs the flow of 1.3, with the spare stage and the gate stage, in
+``build/lp-OUTLINE``, with the settings of ``flow/grade/lp.tcl``.
+
+Each layout is signed off twice, with the same layout, netlist and GDS:
+
+=====================================  ==========================================  ==============  =========
+runs                                   configuration                               limits          ``clk``
+=====================================  ==========================================  ==============  =========
+``trumpeter_bpu-lp-OUTLINE``           ``signoff/trumpeter_bpu-lp.toml``           1.0 GHz grade   1,000 ps
+``trumpeter_bpu-lp-900mhz-OUTLINE``    ``signoff/trumpeter_bpu-lp-900mhz.toml``    0.9 GHz part    1,111 ps
+=====================================  ==========================================  ==============  =========
+
+The design files are ``lp/design.json`` and ``lp/design-900mhz.json``. The
+limits (``signoff/trumpeter_bpu-lp-OUTLINE.limits.toml`` and
+``signoff/trumpeter_bpu-lp-900mhz-OUTLINE.limits.toml``) are the grade's or
+the 0.9 GHz part's with the outline's die, the power ceiling and 1.4.1's
+workload cycle count and length. The sign-off's frozen check holds the
+ports, pins, pin order and outline of the outline's 1.3 layout, and ``make
+lp-kept-abstract`` adds the M9 straps. ``make lp-signoff OUTLINE=...
+PART=1ghz`` (or ``900mhz``) runs one sign-off. With the 1.0 GHz run it also
+runs the layout's own checks: the routed targets, scan shift, views and
+reset removal, the kept abstract against 1.3, the spare census, the
+four-state reset simulation and the gates' test enables in the final
+netlist. With the 0.9 GHz run it builds that part's views. ``make signoff``
+runs all four beside the earlier releases and compares the edges of the two
+1.5 outlines (``make lp-kept-pins``).

@@ -1057,3 +1057,131 @@ Weaknesses
 * The ``stress`` run is that of 1.1, and no phase was added for the switch.
 * The refill case still hits the L1 with 4 or 5 partner beats ahead, so only
   6 of its 8 steps reach the missing refill lookup.
+
+Release 1.5: the macros' clocks gated
+-------------------------------------
+
+Release 1.5 has the function of release 1.4.1 cycle for cycle, and its
+sign-off runs 1.4.1's bench, locked and unchanged, on the 1.5 RTL at 1.0 ns
+and at 1.111 ns. The workload's cycle count is a goal of each run (40,139 at
+1.0 GHz and 40,053 at 0.9 GHz), so a gate or an enable that cost a cycle
+would fail it (design review R34).
+
+The bench sees only the ports and the macro models are locked, so the gates
+are also checked from inside. ``bpu_macro_clock_gate`` holds an edge check
+that synthesis leaves out (``ifndef SYNTHESIS``). While ``scan_en`` is low it
+calls ``$error`` when the gate passes a clock edge without its chip enable at
+that edge or the edge before, or blocks an edge with either. It starts at the
+second edge after the first reset edge. The check runs in every simulation of
+the RTL, the sign-off's bench included, so a gate held open or shut fails
+every run. The trailing edge is also checked by the bench's own count of L2
+lookup reads in the runs that set ``CONTROL.l2_disable``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - check
+     - what it shows, and its broken case
+   * - ``make lp-bench-sim``
+     - eleven runs of the bench (``stress`` once) on the 1.5 RTL at 1.0 ns in
+       the simulator, with a model of the ICGx4 cell from ``tests/models``.
+       Each must end with ``BENCH PASS`` and exit 0. The five runs that set
+       ``CONTROL.l2_disable`` (``resets``, ``random_start``, ``fills``,
+       ``ring`` and ``training``) must print their count of L2 lookup reads,
+       and every figure of the workload must equal the row of
+       ``trumpeter_bpu-eco2-base`` in ``runs/signoff.csv`` (40,139 cycles).
+   * - ``make lp-mutants``
+     - four mutants of the gates, each killed by the bench runs that its
+       patch names (``tests/cases/lp_mutant_*.patch``), which must first pass
+       on the 1.5 RTL. A ``BENCH FAIL`` or an edge check error is a kill, and
+       a run with neither counts as unjudged.
+   * - ``make lp-mutants-case``
+     - the same judgement must report a patch that changes only a comment of
+       the gate as a survivor
+   * - ``make lp-gate-scan``
+     - in the synthesized netlist, or in the final netlist that ``make
+       lp-signoff`` gives it, there are exactly 16 macro gates, each ICGx4
+       or ICGx5 driving exactly one macro clock pin, and each test enable
+       comes from ``scan_en`` through buffers or pairs of inverters only
+   * - ``make lp-gate-scan-case``
+     - five broken copies of the netlist, each with one fault at one gate,
+       must each give exactly one miss, at that gate: the test enable on the
+       gate's own enable net (``u_l2_gate5``), tied low
+       (``u_counter_gate2``) or through one inverter (``u_l1_gate1``), the
+       cell swapped for ICGx1 (``u_l2_gate0``), and a buffer added on the
+       gate's output (``u_counter_gate3``)
+   * - ``make lp-reset-check``
+     - the four-state reset simulation of the 1.5 RTL, with the gate and the
+       cell model, passes (no control output unknown in 400 cycles after
+       reset) and fails on the unreset queue valid of
+       ``tests/cases/reset_x_unreset_valid.patch``
+
+``make lp-bench-sim`` takes 12 s, ``make lp-mutants`` 16 s, ``make
+lp-gate-scan`` 10 s, ``make lp-gate-scan-case`` 40 s and ``make
+lp-reset-check`` 2 s. ``make test`` runs all six, and ``make lp-signoff``
+runs the reset check and the gate scan with its broken case on each final
+netlist.
+
+Own mutants
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - mutant
+     - fault
+     - killed by
+   * - ``lp_mutant_stuck_open``
+     - the gate's enable tied high, so every macro takes every edge, as in
+       1.4.1
+     - ``workload``, through the edge check alone, because the function is
+       unchanged
+   * - ``lp_mutant_stuck_shut``
+     - the gate's enable tied low, so no macro is ever clocked
+     - ``workload``, ``BENCH FAIL`` with a control output unknown after
+       reset (the edge check fails too)
+   * - ``lp_mutant_neighbour_enable``
+     - L2 way 1's gate takes way 0's chip enable
+     - ``ring``, an L2 macro read outside a read-modify-write with
+       ``CONTROL.l2_disable`` set. The edge check stays silent.
+   * - ``lp_mutant_no_trailing_edge``
+     - the gate open only in the chip enable's cycles
+     - ``ring``, an L2 macro read outside a read-modify-write with
+       ``CONTROL.l2_disable`` set (the edge check fails too)
+
+The switch runs of ``make lp-bench-sim`` on the RTL of commit 905b1f4 counted
+no L2 lookup read while the switch was set:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - cycles checked with the switch set, miss entries taken in them, and
+       macro reads counted with it clear
+   * - ``resets``
+     - 4,694 cycles, 120 miss entries, 8,338 reads
+   * - ``random_start``
+     - 46,170 cycles, 483 miss entries, 6,032 reads
+   * - ``fills``
+     - 3,512 cycles, 47 miss entries, 3,056 reads
+   * - ``ring``
+     - 1,188 cycles, 33 miss entries, 1,624 reads
+   * - ``training``
+     - 1,098 cycles, no miss entry, 2,328 reads
+
+Weaknesses
+~~~~~~~~~~
+
+* The edge check compares the gate with the enable that it is given, so a
+  gate enabled by another macro's chip enable passes it. Only the bench sees
+  such a crossed enable, and for the L2 ways only ``ring``, ``fills`` and
+  ``resets`` do. The workload passes it. Only one crossed pair was tried
+  (L2 way 1 on way 0's enable).
+* No bench can see the test enable, since the bench holds ``scan_en`` at 0
+  and no chain runs through a macro. The netlist check stands in for it.
+* The edge check is left out of synthesis, so the gate-level runs of the
+  sign-off's bench do not have it. There the gates are covered by the bench
+  and by the equivalence checks against the 1.5 RTL.
