@@ -1077,6 +1077,22 @@ the RTL, the sign-off's bench included, so a gate held open or shut fails
 every run. The trailing edge is also checked by the bench's own count of L2
 lookup reads in the runs that set ``CONTROL.l2_disable``.
 
+A second edge check, ``tests/bench/macro_clock_check.sv``, is bound into the
+two macro models and is one of the bench files of ``lp/design.json``, so the
+sign-off's bench, gate-level and mutant runs all have it. It judges each
+macro's clock pin against the macro's own ``ce_in`` pin and the bench's core
+clock, by the same rule. Because it sits at the macro, it also sees a gate
+enabled by another macro's chip enable, and it runs on the netlists and on the
+sign-off's mutants, which are simulated from the synthesized RTL and so lose
+the gate's own check. It was added when the first sign-off run of the 1.5 base
+(``trumpeter_bpu-lp-base`` on commit ddaed6d) left one mutant alive,
+``u_counter_gate2.ce_last`` stuck at 0: a counter bank without its trailing
+edge keeps its last read data on its output instead of X, which no stage
+uses, so no output of the block changes. With the bound check the bench run
+``training`` kills that mutant (sign-off run with ``--only
+mutants,gatesim,coverage``, 29 of 30 caught, the three survivors those of
+1.4.1).
+
 .. list-table::
    :header-rows: 1
    :widths: 24 76
@@ -1145,7 +1161,8 @@ Own mutants
    * - ``lp_mutant_neighbour_enable``
      - L2 way 1's gate takes way 0's chip enable
      - ``ring``, an L2 macro read outside a read-modify-write with
-       ``CONTROL.l2_disable`` set. The edge check stays silent.
+       ``CONTROL.l2_disable`` set. The gate's own check stays silent, and
+       the check bound into the macro models fails.
    * - ``lp_mutant_no_trailing_edge``
      - the gate open only in the chip enable's cycles
      - ``ring``, an L2 macro read outside a read-modify-write with
@@ -1175,13 +1192,13 @@ no L2 lookup read while the switch was set:
 Weaknesses
 ~~~~~~~~~~
 
-* The edge check compares the gate with the enable that it is given, so a
-  gate enabled by another macro's chip enable passes it. Only the bench sees
-  such a crossed enable, and for the L2 ways only ``ring``, ``fills`` and
-  ``resets`` do. The workload passes it. Only one crossed pair was tried
-  (L2 way 1 on way 0's enable).
+* The gate's own edge check compares the gate with the enable that it is
+  given, so a gate enabled by another macro's chip enable passes it. The
+  check bound into the macro models sees it, and of the bench's own checks,
+  for the L2 ways, only ``ring``, ``fills`` and ``resets`` do. Only one
+  crossed pair was tried (L2 way 1 on way 0's enable).
 * No bench can see the test enable, since the bench holds ``scan_en`` at 0
   and no chain runs through a macro. The netlist check stands in for it.
-* The edge check is left out of synthesis, so the gate-level runs of the
-  sign-off's bench do not have it. There the gates are covered by the bench
-  and by the equivalence checks against the 1.5 RTL.
+* The gate's own edge check is left out of synthesis, so the gate-level runs
+  and the mutants of the sign-off do not have it. The check bound into the
+  macro models stands in for it there.

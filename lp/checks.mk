@@ -6,7 +6,7 @@
 LP_RTL_FILES := $(patsubst build/%,$(BUILD)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("lp/design.json"))["files"]))'))
 LP_GATE_MODEL := tests/models/ICGx4_ASAP7_75t_L.sv
 LP_BENCH_LIST = $(LP_RTL_FILES) $(LP_SRC)/tb/models/*.sv $(LP_GATE_MODEL) \
-  $(addprefix $(LP_SRC)/,model/bpu_model.sv tb/bpu_program.sv tb/trumpeter_bpu_tb.sv)
+  $(addprefix $(LP_SRC)/,model/bpu_model.sv tb/bpu_program.sv tb/trumpeter_bpu_tb.sv) tests/bench/macro_clock_check.sv
 LP_BENCH_RUNS := workload resets random_start reset_sweep handshake_resets redirects fills prefetch ring training stress
 
 # Runs that set CONTROL.l2_disable and count the lookup reads at the L2 macros
@@ -53,7 +53,7 @@ lp-bench-sim: $(LP_SRC)/applied.sha
 # (a build error, a crash, a cut log) gives no verdict.
 LP_MUTANTS := $(LP_BUILD)/mutants
 LP_MUTANT_PATCHES := $(sort $(wildcard tests/cases/lp_mutant_*.patch))
-LP_EDGE_ERROR := macro clock gate [A-Za-z0-9_.]+: the clock edge before [0-9]+ was (passed|blocked) against the chip enable
+LP_EDGE_ERROR := macro clock (gate|check) [A-Za-z0-9_.]+: the clock edge before [0-9]+ was (passed|blocked) against the chip enable
 
 # A gate that is always open fails the edge check on every edge, so a log
 # over 4,000 lines keeps its head and tail only, once the verdict is taken.
