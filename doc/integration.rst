@@ -38,6 +38,9 @@ Release 1.4 adds ``CONTROL.filter_disable`` to 1.3, made in the metal and via
 layers of the 1.3 database alone, and release 1.4.1 is that change signed
 off. It serves both parts and is signed off against the limits of each, and
 section Release 1.4.1 gives what differs.
+Release 1.5 is a new stepping of 1.4.1's function in 1.3's abstract, with
+each macro's clock gated by its chip enable for power, for both parts
+(section Release 1.5).
 
 Ports, pins, outlines and the grid are those of 1.0, and every figure here
 holds for all releases unless the text names one. The clock tree, the
@@ -599,9 +602,10 @@ specification*, section Spare cells).
 Hand-off views
 --------------
 
-``make views`` builds the views of release 1.4.1 from the routed databases of
-both outlines for both parts (section Release 1.4.1). The views of the other
-releases are built with ``VIEW_LEVEL``, and those of one outline with
+``make views`` builds the views of release 1.5 from the routed databases of
+both outlines for both parts (section Release 1.5), and ``make views
+VIEW_LEVEL=eco2`` those of release 1.4.1 (section Release 1.4.1). The views of
+the other releases are built with ``VIEW_LEVEL``, and those of one outline with
 ``OUTLINE`` and ``LEVEL`` together (``make views OUTLINE=base
 LEVEL=spares``). Note that ``OUTLINE`` without ``LEVEL`` selects the 1.0
 layout.
@@ -717,6 +721,88 @@ The frozen check of the sign-off lists under ``except`` the nets that gain
 or lose a V1 via, since the via's lower enclosure lies on M1. The project's
 comparison of the GDS layer by layer finds M1 and every layer outside the
 mask set identical to 1.3 in both outlines.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new stepping with the function of 1.4.1, cycle for cycle,
+made for power. Each of the 16 macros is clocked through a clock gate of its
+own (``bpu_macro_clock_gate``, an ``ICGx4_ASAP7_75t_L`` beside the macro's
+clock pin), which passes the clock in every cycle in which the macro's chip
+enable is high and in the one cycle after it. The interface, the register map
+and every throughput figure are those of 1.4.1, and the workload takes the
+same number of cycles at each clock.
+
+The die, the signal pins of all four edges and the M9 straps are those of
+1.3 (``make lp-kept-abstract``), so a chip floorplan made for the 1.3 or
+1.4.1 abstract takes the 1.5 abstract unchanged, and the bump plan and feed
+points are the same. 1.5 is a new implementation, so all its masks are new,
+and its spare clusters (101 in the base, 92 in the strip) serve a later
+metal-only change as 1.3's did. ``make tapeout-database TAPEOUT_LEVEL=lp``
+rebuilds a 1.5 layout and accepts it only if it matches the layout record.
+
+The gates add 16 flops (each gate's copy of its chip enable), which join the
+scan chains by location. The chains therefore differ from 1.3's: in the base
+five chains of 512 flops, fourteen of 511 and the ring chain of 118, in the
+strip fifteen of 511, four of 510 and the ring chain of 118. The tester's
+patterns of 1.5 are its own. In scan shift the gates' test enables are
+``scan_en``, so the macros are clocked on every edge, as in 1.4.1.
+
+The macros' clocks arrive with the flops around them: the layout joins each
+gate to the point of the clock tree that takes the gate's delay (about 60 ps
+at SS) from the tree above it. On the routed layouts each macro's clock lies
+within -32.7 to +18.2 ps (base) and -13.2 to +15.6 ps (strip) of the mean of
+the flops that launch into it at SS (``make macro-clocks``). The chip sees no
+difference at the ports: the port registers' clock and the port budgets are
+as in 1.4.1.
+
+The power at the workload, by the sign-off's power check at TT with the
+specification's macro figures, and the static drop at the block's M9 pins:
+
+===========  =======  ============  ===========  ===========  ======================
+outline      part     power         drop VDD     drop VSS     1.4.1 power
+===========  =======  ============  ===========  ===========  ======================
+base         1.0 GHz  63.3 mW       1.54%        1.46%        87.1 mW
+strip        1.0 GHz  63.3 mW       1.42%        2.04%        87.6 mW
+base         0.9 GHz  57.2 mW       1.39%        1.32%        78.6 mW
+strip        0.9 GHz  57.2 mW       1.28%        1.84%        79.0 mW
+===========  =======  ============  ===========  ===========  ======================
+
+The saving is that of the kit's macro model, which charges 1.345 pJ at the
+macro's clock pin on every edge whether the chip enable is high or not. A
+production SRAM usually charges much less while its chip enable is low, and
+the gate then saves mainly the clock tree's load and the macro's own clock
+buffer. The chip's power budget must take the figure again from the
+production macro's views (*Trumpeter-BPU specification*, section Release
+1.5, and the run record *Power of release 1.4.1 and the macros' clock
+gates*).
+
+One layout of each outline serves both parts, signed off against the 1.0 GHz
+grade's limits (runs ``trumpeter_bpu-lp-base`` and ``-strip``) and the
+0.9 GHz part's (``trumpeter_bpu-lp-900mhz-base`` and ``-strip``). Worst
+setup at SS is +53.9 ps (base) and +84.1 ps (strip) at 1.0 GHz and +164.9
+and +195.1 ps at 0.9 GHz, each from ``be_redirect_valid`` to
+``u_lookup.redirect[18]``. Worst hold is +7.5 ps (base,
+``u_l2_lookup.refill_hold[238]`` into ``u_l1_way3``'s write data) and
++8.8 ps (strip, ``u_ftq.g_entry[24].entry[47]`` to ``g_entry[28].entry[4]``)
+at FF in both modes. The views of each part are built from the same layout
+with that part's constraints:
+
+=========  ========  =================================  ========================================
+part       ``clk``   folder                             command
+=========  ========  =================================  ========================================
+1.0 GHz    1,000 ps  ``build/lp-OUTLINE/views``         ``make views OUTLINE=base LEVEL=lp
+                                                        PART=1ghz``
+0.9 GHz    1,111 ps  ``build/lp-OUTLINE/views_900mhz``  ``make views OUTLINE=base LEVEL=lp
+                                                        PART=900mhz``
+=========  ========  =================================  ========================================
+
+``make views`` with no arguments builds both parts of both outlines of 1.5.
+The reset removal figures of 1.5 at SS, TT and FF (see Clocks and resets)
+are, in the base, -22.0, -18.7 and -17.1 ps for ``rst_n`` and -28.8, -22.9
+and -20.9 ps for ``ring_rst_n``, and in the strip -26.8, -20.0 and -14.8 ps
+and -32.8, -24.6 and -22.2 ps (``make reset-removal LEVEL=lp``,
+``build/lp-OUTLINE/reset_removal.txt``).
 
 Misses still listed
 -------------------
