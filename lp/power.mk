@@ -3,11 +3,14 @@
 POWER_DIR := $(BUILD)/power
 MACRO_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
-# The 1.4.1 sign-off runs that make signoff leaves (build/signoff/full-eco2-*);
-# POWER_RUNS names another set of the same runs
+# The 1.4.1 and 1.5 sign-off runs that make signoff leaves (build/signoff/full-eco2-*
+# and full-lp-*); POWER_RUNS names another set of the same runs, and
+# POWER_RUNS_141 another set of 1.4.1's beside the 1.5 runs
 POWER_RUNS ?= $(BUILD)/signoff/full-
+POWER_RUNS_141 ?= $(POWER_RUNS)
 
-.PHONY: power-breakdown power-breakdown-case power-counts power-counts-case power-saving
+.PHONY: power-breakdown power-breakdown-case power-breakdown-lp power-breakdown-lp-case
+.PHONY: power-counts power-counts-case power-saving
 
 # Leakage of each 1.4.1 layout at SS by the flow's timer. The database is
 # taken as make final left it, and never rebuilt here.
@@ -17,6 +20,15 @@ $(POWER_DIR)/leakage_ss_%.tsv: $(BUILD)/$(ECO2)-%/final.odb flow/power_leakage.t
 	  $(LAYOUT_QUERY) flow/power_leakage.tcl > $(POWER_DIR)/leakage_ss_$*.log 2>&1 \
 	  || { tail -3 $(POWER_DIR)/leakage_ss_$*.log; exit 1; }
 	grep '^power_leakage:' $(POWER_DIR)/leakage_ss_$*.log
+	mv $@.part $@
+
+# The same of each 1.5 layout, with the grade's constraints that it was built with
+$(POWER_DIR)/leakage_ss_$(LP)-%.tsv: $(BUILD)/$(LP)-%/final.odb flow/power_leakage.tcl flow/setup.tcl
+	@mkdir -p $(@D)
+	START=$< SDC=constraints/1ghz/func.sdc CONSTRAINTS=constraints/1ghz CORNER=ss LEAKAGE=$@.part \
+	  $(LAYOUT_QUERY) flow/power_leakage.tcl > $(POWER_DIR)/leakage_ss_$(LP)-$*.log 2>&1 \
+	  || { tail -3 $(POWER_DIR)/leakage_ss_$(LP)-$*.log; exit 1; }
+	grep '^power_leakage:' $(POWER_DIR)/leakage_ss_$(LP)-$*.log
 	mv $@.part $@
 
 POWER_BREAKDOWN = python3 flow/power_breakdown.py $(addprefix --macro-lib ,$(MACRO_LIBERTY))
@@ -52,6 +64,43 @@ power-breakdown-case:
 	grep -q "instances.tsv:1000: '0.0O1' is not a number" $(POWER_BROKEN)/number.log
 	grep -q 'the breakdown gives power_mw .*, the sign-off 87' $(POWER_BROKEN)/line.log
 	@echo "the breakdown stops on the unreadable number and on the missing instance"
+
+# Each 1.5 run beside its 1.4.1 run, with the RTL counts of make power-counts
+# beside the edges that the sign-off's activity gives
+POWER_LP_PAIRS := base-1.0:base strip-1.0:strip base-0.9:900mhz-base strip-0.9:900mhz-strip
+POWER_OUTLINE = $(firstword $(subst -, ,$(1)))
+power-breakdown-lp: $(POWER_DIR)/leakage_ss_base.tsv $(POWER_DIR)/leakage_ss_strip.tsv \
+  $(POWER_DIR)/leakage_ss_$(LP)-base.tsv $(POWER_DIR)/leakage_ss_$(LP)-strip.tsv $(POWER_DIR)/access_counts.tsv
+	$(POWER_BREAKDOWN) \
+	  $(foreach pair,$(POWER_LP_PAIRS),$(call POWER_LP_RUNS,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))) \
+	  --counts $(POWER_DIR)/access_counts.tsv --out $(POWER_DIR)/breakdown_lp.txt
+POWER_LP_RUNS = \
+  --run $(ECO2)-$(1) $(POWER_RUNS_141)$(ECO2)-$(2) signoff/$(DESIGN)-$(ECO2)-$(2).limits.toml \
+    $(POWER_DIR)/leakage_ss_$(call POWER_OUTLINE,$(1)).tsv \
+  --run $(LP)-$(1) $(POWER_RUNS)$(LP)-$(2) signoff/$(DESIGN)-$(LP)-$(2).limits.toml \
+    $(POWER_DIR)/leakage_ss_$(LP)-$(call POWER_OUTLINE,$(1)).tsv \
+  --pair $(ECO2)-$(1) $(LP)-$(1)
+
+# The breakdown must stop on a copy of the 1.5 base run whose activity has the
+# clock of u_counter2 take only the cycles of its chip enable, as a gate
+# without its trailing edge would
+POWER_LP_BROKEN := $(POWER_DIR)/broken_lp
+power-breakdown-lp-case:
+	rm -rf $(POWER_LP_BROKEN) && mkdir -p $(POWER_LP_BROKEN)/power $(POWER_LP_BROKEN)/activity
+	cp $(POWER_RUNS)$(LP)-base/report.json $(POWER_LP_BROKEN)/
+	cp $(POWER_RUNS)$(LP)-base/power/clocks.log $(POWER_RUNS)$(LP)-base/power/instances.tsv $(POWER_LP_BROKEN)/power/
+	awk '{ print } { gsub(/[{}]/, "") } \
+	  /^set "::so::activity\(clk\)"/ { rate = $$(NF - 1) } \
+	  /^set "::so::activity\(u_counter2\.u_macro\.ce_in\)"/ { duty = $$NF } \
+	  END { if (rate == "" || duty == "") exit 1; \
+	    print "set \"::so::activity(u_counter2.u_macro.clk)\" {" rate * duty " " duty / 2 "}" }' \
+	  $(POWER_RUNS)$(LP)-base/activity/activity.tcl > $(POWER_LP_BROKEN)/activity/activity.tcl
+	! $(POWER_BREAKDOWN) --run broken $(POWER_LP_BROKEN) signoff/$(DESIGN)-$(LP)-base.limits.toml - \
+	  --out $(POWER_LP_BROKEN)/breakdown.txt > $(POWER_LP_BROKEN)/breakdown.log 2>&1
+	cut -c1-240 $(POWER_LP_BROKEN)/breakdown.log
+	grep -q 'u_counter2.u_macro takes an edge in [0-9.]*% of the cycles, its chip enable and trailing edges in [0-9.]*%' \
+	  $(POWER_LP_BROKEN)/breakdown.log
+	@echo "the breakdown stops on the clock pin that lost its trailing edges"
 
 # Access counts: the workload run of the locked bench on the 1.4.1 and the
 # 1.5 RTL, at each part's clock, with a monitor bound into the macro models

@@ -48,13 +48,19 @@ Records:
   check's M1 item
 - ``release_1.4.1.rst``: the release run of release 1.4.1, all twelve runs
   and the four release runs of 1.4.1
+- ``power.rst``: the power of 1.4.1 by kind and unit, the macros' accesses
+  on the workload, the expected saving of the macros' clock gates, and the
+  same for release 1.5
+- ``release_1.5.rst``: the release run of release 1.5, all sixteen runs and
+  the four release runs of 1.5
 
 ``signoff.csv`` holds the figures of the last full sign-off run of each
 outline, of each outline's ECO (``trumpeter_bpu-eco1-base`` and ``-strip``)
 of each grade layout (``trumpeter_bpu-1ghz-base`` and ``-strip``) and of each
-1.3 layout (``trumpeter_bpu-spares-base`` and ``-strip``) and of each 1.4
+1.3 layout (``trumpeter_bpu-spares-base`` and ``-strip``), of each 1.4
 run (``trumpeter_bpu-eco2-base``, ``-strip``, ``-900mhz-base`` and
-``-900mhz-strip``), written by the
+``-900mhz-strip``) and of each 1.5 run (``trumpeter_bpu-lp-base``,
+``-strip``, ``-900mhz-base`` and ``-900mhz-strip``), written by the
 sign-off command's ``--record``. Runs named
 ``*-signoff`` are the layout that run judged; its own figures are in the row
 ``signoff-base`` (run 6) and ``signoff-base-7`` (run 7, which passed), from
@@ -76,3 +82,8 @@ change of ``eco2.rst``: routes of the touched nets with a top layer (the
 router's violations), and the flow's timing of the spliced layout (``final``);
 ``try-eco2-*`` are the first sign-offs of the 1.4 layouts at 1.0 GHz, which
 were open only on the frozen check's M1 item.
+Rows ``lp1-*`` are the implementation runs of release 1.5 (synthesis, the
+flow's placement and clock tree reports, and the final timing of the routed
+layouts), and ``try-lp-*-ddaed6d`` the first sign-offs of the 1.5 layouts,
+which passed but left one mutant of a gate alive (``power.rst``,
+``doc/verification.rst``).

@@ -9,7 +9,7 @@ high and in the one cycle after it (the trailing edge), so a macro that is
 idle for long stretches, as the L2 ways are, sees almost no clock. Before any
 layout of 1.5 we measured where 1.4.1's power goes, counted each macro's
 accesses on the workload and estimated what the gates save. This record
-keeps those runs.
+keeps those runs and the sign-off runs of 1.5 that measured the saving.
 
 Power by kind
 -------------
@@ -40,10 +40,11 @@ top, as the sign-off does (1.667 and 2.778 mW a macro at 1.0 GHz, 1.5 and
 
 The script fails unless its kinds add up to the sign-off's ``power_mw`` and
 its groups to the sign-off's internal, switching, leakage, clock, sequential,
-combinational and macro figures within 1 uW, and unless the clock pins' share
-equals 2.69 pJ times the clock for every macro. For the base at 1.0 GHz::
+combinational and macro figures within 1 uW, and unless every macro's clock
+pin takes an edge in every cycle, as a macro without a gate must (the rule of
+a gated macro is given in section Release 1.5). For the base at 1.0 GHz::
 
-    macro check base-1.0: 16 clock pins x 2.690 pJ x 1.0000 GHz = 43.040, other pins 0.203, leakage 2.062, specification's figure 35.560: 80.865 against the sign-off's macro_power_mw 80.865
+    macro check base-1.0: 16 clock pins x 2.690 pJ x 1.0000 GHz x 100.00% of the cycles = 43.040, other pins 0.203, leakage 2.062, specification's figure 35.560: 80.865 against the sign-off's macro_power_mw 80.865
 
 .. list-table:: Power of 1.4.1 by kind, mW (make power-breakdown)
    :header-rows: 1
@@ -649,8 +650,8 @@ have (``u_l1_way0`` 81.6% against 80.3%, ``u_counter3`` 83.1% against
 80.7%), and those of the L2 ways within 0.2 points of them either way.
 Taking the passed share as that duty plus the enable's rises per cycle,
 ``make power-saving`` gives a saving of 23.915 mW at 1.0 GHz and 21.494 mW at
-0.9 GHz, 0.18 and 0.16 mW less. We did not find out why the two runs
-differ.
+0.9 GHz, 0.18 and 0.16 mW less. Section Release 1.5 gives the reason why
+the two runs differ.
 
 Target
 ~~~~~~
@@ -670,7 +671,653 @@ would look for the cause before release.
 Release 1.5
 -----------
 
-The figures of release 1.5 will follow its sign-off runs.
+The four sign-off runs of release 1.5 ran in the working folder on the
+layouts of commit ddaed6d, one layout of each outline signed off at both
+clocks. All four passed (``SIGNOFF PASS``):
+
+.. list-table:: Power of the 1.5 sign-off runs at the workload, mW
+   :header-rows: 1
+   :widths: 30 30 10 10 10 10
+
+   * - sign-off run
+     - folder
+     - power
+     - limit
+     - margin
+     - project's target
+   * - ``trumpeter_bpu-lp-base``
+     - ``build/signoff/full-lp-base``
+     - 63.325
+     - 78.0
+     - 14.675
+     - 66.0
+   * - ``trumpeter_bpu-lp-strip``
+     - ``build/signoff/full-lp-strip``
+     - 63.276
+     - 78.0
+     - 14.724
+     - 66.0
+   * - ``trumpeter_bpu-lp-900mhz-base``
+     - ``build/signoff/full-lp-900mhz-base``
+     - 57.244
+     - 70.5
+     - 13.256
+     - 59.5
+   * - ``trumpeter_bpu-lp-900mhz-strip``
+     - ``build/signoff/full-lp-900mhz-strip``
+     - 57.201
+     - 70.5
+     - 13.299
+     - 59.5
+
+Each run draws 27.2 to 27.7% less than its 1.4.1 run and stays 2.26 to
+2.72 mW under the project's target. The two 1.0 GHz runs decide the power
+of the 1.0 GHz part and the two 0.9 GHz runs that of the 0.9 GHz part. In
+each pair the base draws slightly more than the strip, the other way round
+from 1.4.1.
+
+Breakdown of the 1.5 runs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown-lp`` runs ``flow/power_breakdown.py`` on each 1.5
+run beside its 1.4.1 run and writes ``build/power/breakdown_lp.txt``. It
+takes the 1.5 runs as ``$(POWER_RUNS)lp-base`` and so on and the 1.4.1 runs
+from ``POWER_RUNS_141``, which defaults to ``POWER_RUNS``. Here it ran as
+``make power-breakdown-lp POWER_RUNS_141=build/signoff/wf141-``, with the
+1.5 runs from ``build/signoff/full-lp-*``. Each run is read with its own
+limits file, whose included file gives the specification's figure and whose
+ceiling gives the margin. The script keeps the other checks of 1.4.1. The
+kinds of each 1.5 run add up to its ``power_mw``, and its groups to the
+sign-off's figures, within 1 uW.
+
+Two things change for 1.5. A macro's clock pin now toggles only on the edges
+that its gate passes, so the clock pins' share is 2.69 pJ for each edge that
+the sign-off's activity has at the pin, and the check of that edge count
+compares each macro with its own chip enable in the same activity. Without a
+gate the pin must take an edge in every cycle. With a gate it must take one
+in every cycle with the chip enable high and one trailing edge for each run
+of the enable, which is the enable's high share plus its rises per cycle.
+The script takes a run with all 16 gates in its instance table as gated and
+one with none as ungated, and it stops on any other count.
+The two counts must agree within one edge over the workload, since the
+activity's window ends part of a cycle off the last clock edge and its
+figures have six digits. In the four 1.5 runs every macro agrees within 0.44
+of an edge. For the base at 1.0 GHz::
+
+    macro check lp-base-1.0: 16 clock pins x 2.690 pJ x 1.0000 GHz x 44.44% of the cycles = 19.125, other pins 0.192, leakage 2.062, specification's figure 35.560: 56.939 against the sign-off's macro_power_mw 56.939
+
+The gates are also a kind and a unit of their own, so that their power can
+be read apart. They are the 16 ``ICGx4_ASAP7_75t_L`` cells
+(``u_l1_gate0.u_icg`` and so on) and their 16 ``ce_last`` flops. The power
+check still lists the gates in its clock group and the flops in its
+sequential group, and the sums against the sign-off's clock and sequential
+figures count them there as before. The cells that form each gate's enable
+from the chip enable and ``ce_last`` (for ``u_l2_gate0`` an inverter on the
+flop's ``QN`` and an OR2) are flat logic without a unit name and stay in
+logic.
+
+``make power-breakdown-lp-case`` gives the script a copy of
+``build/signoff/full-lp-base`` in which ``u_counter2``'s clock pin takes an
+edge only in the cycles of its chip enable, as a gate without its trailing
+edge would. The instance table is the run's own, so only the edge check can
+see the fault, and the script stops there::
+
+    power_breakdown: broken: macro clock pins against their chip enables: u_counter2.u_macro takes an edge in 81.512% of the cycles, its chip enable and trailing edges in 85.718%
+
+The two broken runs of ``make power-breakdown-case`` still stop as before,
+and ``make power-breakdown POWER_RUNS=build/signoff/wf141-`` gives the 1.4.1
+figures above unchanged.
+
+Power by kind
+~~~~~~~~~~~~~
+
+The 1.4.1 columns are the sign-off runs ``trumpeter_bpu-eco2-base`` and
+``-strip`` (and ``-900mhz-base`` and ``-900mhz-strip``) in
+``build/signoff/wf141-eco2-*`` on the layouts of 2b01fc1. The 1.5 columns are
+``trumpeter_bpu-lp-base`` and ``-strip`` (``-900mhz-base``,
+``-900mhz-strip``) in ``build/signoff/full-lp-*`` on the layouts of ddaed6d.
+The leakage at SS comes from the flow's timer on ``build/lp-OUTLINE/final.odb``
+of the same layouts (``build/power/leakage_ss_lp-OUTLINE.tsv``).
+
+.. list-table:: Power of 1.4.1 and 1.5 by kind at 1.0 GHz, mW (make power-breakdown-lp)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - kind
+     - 1.4.1 base
+     - 1.5 base
+     - 1.4.1 strip
+     - 1.5 strip
+   * - macros, clock pins
+     - 43.040
+     - 19.125
+     - 43.040
+     - 19.125
+   * - macros, other pins
+     - 0.203
+     - 0.192
+     - 0.209
+     - 0.187
+   * - macros, the specification's figure
+     - 35.560
+     - 35.560
+     - 35.560
+     - 35.560
+   * - clock tree and clock gates
+     - 2.272
+     - 2.265
+     - 2.714
+     - 2.286
+   * - macros' clock gates and their flops
+     - 0
+     - 0.129
+     - 0
+     - 0.128
+   * - flops
+     - 2.777
+     - 2.780
+     - 2.755
+     - 2.763
+   * - logic
+     - 1.109
+     - 1.135
+     - 1.147
+     - 1.081
+   * - leakage at TT (sign-off)
+     - 2.130
+     - 2.139
+     - 2.145
+     - 2.146
+   * - total, the sign-off's ``power_mw``
+     - 87.090
+     - 63.325
+     - 87.570
+     - 63.276
+   * - macros' clock pins, share of the total
+     - 49.42%
+     - 30.20%
+     - 49.15%
+     - 30.22%
+   * - leakage at SS, cells (flow's timer)
+     - 0.552
+     - 0.603
+     - 0.627
+     - 0.631
+
+.. list-table:: Power of 1.4.1 and 1.5 by kind at 0.9 GHz, mW (make power-breakdown-lp)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - kind
+     - 1.4.1 base
+     - 1.5 base
+     - 1.4.1 strip
+     - 1.5 strip
+   * - macros, clock pins
+     - 38.739
+     - 17.246
+     - 38.739
+     - 17.246
+   * - macros, other pins
+     - 0.183
+     - 0.174
+     - 0.189
+     - 0.169
+   * - macros, the specification's figure
+     - 32.000
+     - 32.000
+     - 32.000
+     - 32.000
+   * - clock tree and clock gates
+     - 2.046
+     - 2.040
+     - 2.444
+     - 2.059
+   * - macros' clock gates and their flops
+     - 0
+     - 0.116
+     - 0
+     - 0.115
+   * - flops
+     - 2.502
+     - 2.505
+     - 2.483
+     - 2.490
+   * - logic
+     - 1.001
+     - 1.024
+     - 1.035
+     - 0.976
+   * - leakage at TT (sign-off)
+     - 2.130
+     - 2.139
+     - 2.145
+     - 2.146
+   * - total, the sign-off's ``power_mw``
+     - 78.601
+     - 57.244
+     - 79.035
+     - 57.201
+   * - macros' clock pins, share of the total
+     - 49.29%
+     - 30.13%
+     - 49.02%
+     - 30.15%
+
+The macros' clock pins fall from 43.0 to 19.1 mW at 1.0 GHz and from 49% to
+30% of the total. The specification's figure, 35.6 mW, is now more than half
+of the block's power. Apart from the clock pins and the new gates, every
+kind of the base moves by less than 0.03 mW. In the strip the new clock tree
+draws 0.43 mW less than 1.4.1's (2.29 against 2.71 mW at 1.0 GHz), and the
+logic 0.07 mW less. The macros'
+leakage at SS stays at 2.062 mW, and the cells' leakage at SS is 0.603 mW in
+the base and 0.631 mW in the strip.
+
+Power by unit
+~~~~~~~~~~~~~
+
+Grouped as in the 1.4.1 table, with the gates and their flops as one unit.
+The cell counts are those of the 1.5 base.
+
+.. list-table:: Power of 1.5 by unit, mW (make power-breakdown-lp)
+   :header-rows: 1
+   :widths: 36 10 13 13 14 14
+
+   * - unit
+     - cells (base)
+     - base 1.0 GHz
+     - strip 1.0 GHz
+     - base 0.9 GHz
+     - strip 0.9 GHz
+   * - L2 ways (``u_l2_way0`` to ``7``)
+     - 8
+     - 23.895
+     - 23.895
+     - 21.608
+     - 21.608
+   * - L1 BTB ways (``u_l1_way0`` to ``3``)
+     - 4
+     - 16.550
+     - 16.553
+     - 14.962
+     - 14.964
+   * - counter banks (``u_counter0`` to ``3``)
+     - 4
+     - 16.495
+     - 16.487
+     - 14.913
+     - 14.905
+   * - clock tree buffers (``clkbuf_*``)
+     - 1,161
+     - 2.221
+     - 2.245
+     - 2.001
+     - 2.022
+   * - ``u_lookup``
+     - 1,210
+     - 0.625
+     - 0.626
+     - 0.563
+     - 0.564
+   * - repair buffers (``rebuffer*``, ``hold*``, ``load_slew*``, ``remap*``)
+     - 12,646
+     - 0.583
+     - 0.544
+     - 0.527
+     - 0.493
+   * - ``u_scanner``
+     - 401
+     - 0.504
+     - 0.500
+     - 0.455
+     - 0.451
+   * - logic without a unit name
+     - 15,157
+     - 0.453
+     - 0.446
+     - 0.412
+     - 0.406
+   * - ``u_ftq``
+     - 3,766
+     - 0.434
+     - 0.430
+     - 0.392
+     - 0.388
+   * - ``u_l2_lookup``
+     - 1,062
+     - 0.415
+     - 0.419
+     - 0.374
+     - 0.377
+   * - ``u_fill``
+     - 796
+     - 0.253
+     - 0.248
+     - 0.228
+     - 0.224
+   * - ``u_config_sync``
+     - 230
+     - 0.190
+     - 0.189
+     - 0.172
+     - 0.171
+   * - ``u_update``
+     - 807
+     - 0.154
+     - 0.154
+     - 0.139
+     - 0.139
+   * - port buffers (``input*``, ``output*``)
+     - 494
+     - 0.140
+     - 0.141
+     - 0.126
+     - 0.127
+   * - macros' clock gates (``u_l1_gate*``, ``u_counter_gate*``, ``u_l2_gate*``)
+     - 32
+     - 0.129
+     - 0.128
+     - 0.116
+     - 0.116
+   * - ``u_arbiter``
+     - 105
+     - 0.129
+     - 0.129
+     - 0.116
+     - 0.116
+   * - spares (``spare_c*``)
+     - 1,212
+     - 0.125
+     - 0.113
+     - 0.112
+     - 0.102
+   * - ``u_pf_filter``
+     - 1,413
+     - 0.024
+     - 0.022
+     - 0.022
+     - 0.021
+   * - ``u_ring_node``, ``u_core_reset``, ``u_ring_reset``
+     - 41
+     - 0.007
+     - 0.007
+     - 0.007
+     - 0.007
+   * - scan outputs, fill, taps and end caps
+     - 100,414
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+
+An L2 way now draws 2.99 mW at 1.0 GHz instead of 5.60 mW, and 2.78 mW of
+that is the specification's figure. An L1 way or counter bank draws about
+4.13 mW instead of 4.5 mW. The 16 gates with their flops draw 0.13 mW, about
+as much as ``u_arbiter``.
+
+Clock edges at the macros
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The breakdown also sets the sign-off's activity beside the counts of
+``make power-counts`` (``build/power/access_counts.tsv``, which a new run of
+``make power-counts`` on the current tree gave unchanged). Each figure is
+the group's enabled cycles or clock edges as a share of its cycles. In the
+1.4.1 runs every macro takes an edge in every cycle. The base and strip runs
+have the same activity at the macros to the last digit, and so do the 1.4.1
+and 1.5 runs for the chip enables.
+
+.. list-table:: Chip enables and clock edges of 1.5 by macro group, % of the cycles (make power-breakdown-lp)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - macros, clock
+     - chip enable high, sign-off
+     - chip enable high, RTL counts
+     - clock edges, sign-off
+     - clock edges, RTL counts
+   * - L1 BTB ways, 1.0 GHz
+     - 81.38
+     - 80.14
+     - 85.96
+     - 84.98
+   * - counter banks, 1.0 GHz
+     - 82.14
+     - 81.01
+     - 86.11
+     - 85.20
+   * - L2 ways, 1.0 GHz
+     - 1.84
+     - 1.91
+     - 2.84
+     - 2.95
+   * - all 16, 1.0 GHz
+     - 41.80
+     - 41.24
+     - 44.44
+     - 44.02
+   * - L1 BTB ways, 0.9 GHz
+     - 81.51
+     - 80.22
+     - 86.12
+     - 85.12
+   * - counter banks, 0.9 GHz
+     - 82.27
+     - 81.09
+     - 86.27
+     - 85.35
+   * - L2 ways, 0.9 GHz
+     - 1.85
+     - 1.91
+     - 2.84
+     - 2.96
+   * - all 16, 0.9 GHz
+     - 41.87
+     - 41.28
+     - 44.52
+     - 44.10
+
+The sign-off's activity passes about one point more of the cycles to the L1
+ways and counter banks than the counts, and 0.11 points fewer to the L2 ways.
+
+Measured and expected saving
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The expected figures are those of ``make power-saving`` above. The measured
+ones come from the pairs of ``build/power/breakdown_lp.txt``, each 1.5 run
+against its 1.4.1 run.
+
+.. list-table:: Saving of 1.5, mW (make power-breakdown-lp, make power-saving)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - figure
+     - base 1.0 GHz
+     - strip 1.0 GHz
+     - base 0.9 GHz
+     - strip 0.9 GHz
+   * - 1.4.1 power (sign-off)
+     - 87.090
+     - 87.570
+     - 78.601
+     - 79.035
+   * - 1.5 power (sign-off)
+     - 63.325
+     - 63.276
+     - 57.244
+     - 57.201
+   * - measured saving
+     - 23.764
+     - 24.294
+     - 21.357
+     - 21.834
+   * - clock pins saved, expected
+     - 24.092
+     - 24.092
+     - 21.657
+     - 21.657
+   * - clock pins saved, measured
+     - 23.915
+     - 23.915
+     - 21.493
+     - 21.493
+   * - of it L1 BTB ways, expected and measured
+     - 1.616, 1.511
+     - 1.616, 1.511
+     - 1.441, 1.345
+     - 1.441, 1.345
+   * - of it counter banks, expected and measured
+     - 1.592, 1.495
+     - 1.592, 1.495
+     - 1.419, 1.330
+     - 1.419, 1.330
+   * - of it L2 ways, expected and measured
+     - 20.884, 20.909
+     - 20.884, 20.909
+     - 18.796, 18.819
+     - 18.796, 18.819
+   * - gates and their flops, expected
+     - 0.128
+     - 0.128
+     - 0.116
+     - 0.116
+   * - gates and their flops, measured
+     - 0.129
+     - 0.128
+     - 0.116
+     - 0.115
+   * - all other power, change from 1.4.1
+     - +0.022
+     - -0.507
+     - +0.020
+     - -0.456
+   * - expected 1.5 power
+     - 63.125
+     - 63.606
+     - 57.060
+     - 57.494
+   * - measured less expected
+     - +0.200
+     - -0.330
+     - +0.184
+     - -0.293
+
+The gates save 0.18 mW less of the clock pins' power than expected at
+1.0 GHz and 0.16 mW less at 0.9 GHz. All of it comes from the sign-off's
+activity. Taking the passed cycles from the chip enables of the 1.4.1
+sign-off runs, ``make power-saving`` had already given 23.915 and
+21.494 mW, and the 1.5 runs measure 23.915 and 21.493 mW. The gates and their
+flops draw what the flow's timer gave for them.
+
+The sign-off's activity and the counts differ because they are two draws of
+the workload. Both runs are the workload test with the testbench's default
+seed 1, and both take 40,139 cycles at 1.0 GHz. The testbench draws the fill
+data, the probe hits, the latencies of fills, replies and L2 reads, the
+training data and its decoys, and the back end's redirect timing from
+``$urandom``, whose generator belongs to the simulator, so the sign-off's
+simulator and ours draw different stimulus from the same seed. The testbench's summary line of the workload
+shows it. The sign-off's bench run of ``trumpeter_bpu-lp-base``
+(``build/signoff/full-lp-base/bench/run.test=workload.log``) and its
+gate-level activity run give the first line, and the counts of 1.4.1 and of
+1.5 (``build/power/counts/eco2_1.0.log``, ``lp_1.0.log``) the second::
+
+    workload: 40139 cycles, 25389 blocks (25112 L1, 56 L2, 221 miss, 129 refill, 0 none, 462 old), 11508 exact and 13881 not, 776 redirects, 759 mispredicts, 4574 probes, 39 requests, 0 L2 hits on eight ways
+    workload: 40139 cycles, 24978 blocks (24683 L1, 55 L2, 240 miss, 143 refill, 0 none, 443 old), 11872 exact and 13106 not, 774 redirects, 757 mispredicts, 4791 probes, 56 requests, 0 L2 hits on eight ways
+
+The sign-off's draw predicts 411 blocks more (1.6%) in the same cycles, so it
+makes more lookups, and every lookup enables the four L1 ways and a counter
+bank. It also has 19 fewer L1 misses and 14 fewer refills, which fits the
+L2 ways' slightly lower share. The sign-off's RTL run and its gate-level run
+agree, and so do our runs of the 1.4.1 and the 1.5 RTL, so the difference
+lies in the stimulus, not in the design. This is the cause of the
+0.6 to 2.4 points that the estimate above noted, and the sign-off's figure
+is the one that counts for the parts.
+
+The rest is the new implementation. In the base all other power rose by
+0.02 mW, so the base ends 0.20 mW above its expected figure at 1.0 GHz and
+0.18 mW above at 0.9 GHz. The relief of the clock tree from the macros'
+clock pins, about 0.2 mW that the estimate left out, does not show there,
+since the new tree has 1,161 buffers against 810 and draws about the same.
+In the strip all other power fell by 0.51 mW, 0.43 mW of it in the clock
+tree, which puts the strip 0.33 mW below its expected figure at 1.0 GHz and
+0.29 mW below at 0.9 GHz.
+
+Gate enables at sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification times each gate's enable at the gate's clock pin. The
+timing check of each run lists the setup and hold slack of the 16 gates'
+``ENA`` pins in mode func (``timing/func/SS/sta.tsv`` and
+``timing/func/FF/sta.tsv`` of each run folder). The worst of them:
+
+.. list-table:: Worst slack at the gates' enables, ps (sign-off timing, mode func)
+   :header-rows: 1
+   :widths: 34 22 22
+
+   * - sign-off run
+     - setup at SS
+     - hold at FF
+   * - ``trumpeter_bpu-lp-base``
+     - +136.8 (``u_l2_gate2``)
+     - +52.0 (``u_l1_gate1``)
+   * - ``trumpeter_bpu-lp-strip``
+     - +136.3 (``u_l2_gate0``)
+     - +49.7 (``u_l2_gate7``)
+   * - ``trumpeter_bpu-lp-900mhz-base``
+     - +247.8 (``u_l2_gate2``)
+     - +52.0 (``u_l1_gate1``)
+   * - ``trumpeter_bpu-lp-900mhz-strip``
+     - +247.3 (``u_l2_gate0``)
+     - +49.7 (``u_l2_gate7``)
+
+What failed on the way
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first 1.5 sign-off runs, these four on commit ddaed6d, each left the
+mutant of a counter bank's gate without its trailing edge alive. The
+mutant check passed all the same (28 of 30 caught at 1.0 GHz, 27 of 30 at
+0.9 GHz, where the ring reset synchronizer's mutant survives as in 1.4.1's
+0.9 GHz runs). The report's note reads::
+
+    survivor 0 (all): .../lp/src/rtl/bpu_macro_clock_gate.sv:17: u_counter_gate2.ce_last stuck at 0
+
+Such a bank keeps its last read data on its output instead of X, which no
+stage uses, and the gate's own edge check is left out of synthesis, so no
+mutant run saw it. Commit b25f292 binds an edge check into the macro models
+(``tests/bench/macro_clock_check.sv``) among the sign-off's bench files, and
+it kills the mutant (*Trumpeter-BPU verification*, section Release 1.5).
+The check only watches each macro's ``clk`` and ``ce_in`` and drives
+nothing, so power is not affected by it, and the figures of these four runs
+stand.
+
+The file list of the 0.9 GHz part (``lp/design-900mhz.json``) changed while
+the 0.9 GHz runs were under way. The report of
+``trumpeter_bpu-lp-900mhz-base`` lists it as at b25f292 and that of
+``-900mhz-strip`` as at ddaed6d, and both runs still show the survivor, so
+neither ran with the bound check. The base run's record of its inputs is
+therefore mixed. Its power is not affected, for the reason above.
+
+The first version of the new edge check judged each macro within 1e-5 of
+the cycles. It passed the 1.0 GHz runs and stopped on
+``trumpeter_bpu-lp-900mhz-base`` (``u_l1_way2`` 85.945% of the cycles
+against 85.944%). At 0.9 GHz the activity's window ends part of a cycle off
+the clock edges, and the differences of the L1 ways and counter banks reach
+0.44 of an edge, so the check now allows one edge over the workload.
+
+Not measured
+~~~~~~~~~~~~
+
+* Power is measured only on the workload test at TT, from an activity without
+  cell delays, so glitch power is left out (the sign-off's own note).
+* No count was made on the sign-off's stimulus with the monitor, and the
+  sign-off's simulator was not run with ours on a common stimulus. The cause
+  given above rests on the testbench's summary lines and on the 1.4.1 and
+  1.5 activity agreeing.
+* The cells that form each gate's enable are counted as logic, not with the
+  gates.
+* Why the 1.5 strip's clock tree draws 0.43 mW less than 1.4.1's and the
+  base's about the same was not looked into.
+* None of the four runs had the bound edge check, and no 1.5 sign-off run
+  on b25f292 or later is part of this record.
 
 Left open
 ---------
@@ -690,6 +1337,6 @@ Left open
 * The gate's clock slew (30 ps) is assumed, not taken from a clock tree.
 * Only the workload test was counted. The other tests of the bench were not
   run with the monitor.
-* The difference between the RTL counts and the sign-off's gate-level
-  activity was not explained.
+* The RTL counts and the sign-off's activity are two draws of the
+  workload's random stimulus (section Release 1.5).
 * Leakage at SS is reported but no limit judges it.

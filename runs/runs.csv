@@ -81,3 +81,14 @@ release-eco2-base-1ce43fb,sign-off,64.8,0.0,7.4,,0,6476.6,39270
 release-eco2-strip-1ce43fb,sign-off,63.8,0.0,8.7,,0,6512.9,39750
 release-eco2-900mhz-base-1ce43fb,sign-off,175.8,0.0,7.4,,0,6476.6,39270
 release-eco2-900mhz-strip-1ce43fb,sign-off,174.8,0.0,8.7,,0,6512.9,39750
+lp1-base,synthesis,-96.6,-22762.5,,,,21122.6,25271
+lp1-base,placement,-18.2,-35.6,,,,,
+lp1-strip,placement,-5.9,-5.9,,,,,
+lp1-base,clock tree,21.1,0.0,10.0,,,,
+lp1-strip,clock tree,33.2,0.0,10.0,,,,
+lp1-base,final,53.6,0.0,10.1,0,0,,
+lp1-strip,final,81.9,0.0,10.1,0,0,,
+try-lp-base-ddaed6d,sign-off,53.9,0.0,7.5,,0,6575.4,40573
+try-lp-strip-ddaed6d,sign-off,84.1,0.0,8.8,,0,6521.1,40057
+try-lp-900mhz-base-ddaed6d,sign-off,164.9,0.0,7.5,,0,6575.4,40573
+try-lp-900mhz-strip-ddaed6d,sign-off,195.1,0.0,8.8,,0,6521.1,40057
