@@ -15,6 +15,8 @@
 #   make final LEVEL=lp OUTLINE=...  the macros' clocks gated (release 1.5), a new implementation
 #   make lp-signoff OUTLINE=... PART=1ghz|900mhz  its sign-off at either part's limits, and own checks
 #   make power-breakdown power-counts  power by kind and unit, and the macros' access counts
+#   make power-breakdown-lp          the same for the 1.5 runs beside 1.4.1's
+#   make macro-clocks OUTLINE=...    the macros' clock arrivals and the gates' enable slack, 1.4.1 and 1.5
 #   make scan-check                  scan shift simulation of the final netlist
 #   make targets-final               floorplan, scan and layer targets of the routed layout
 #   make test                        what CI runs: sign-off's function checks, the flow and its checks
