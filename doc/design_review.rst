@@ -490,7 +490,6 @@ run of the self-checking testbench, and its name here gives the run's subject.
        high whenever the chip enable is.
      - the gate's edge check in every run of ``make lp-bench-sim`` and of
        the sign-off's bench on the RTL, the edge check bound into the macro
-       models (``tests/bench/macro_clock_check.sv``) in every bench,
-       gate-level and mutant run of the sign-off, ``lp_mutant_neighbour_enable``
-       (which only the bench and the bound check see), and the gating
-       checks of the four 1.5 runs
+       models (``tests/bench/macro_clock_check.sv``) in the project's own
+       runs, ``lp_mutant_neighbour_enable`` (which only the bench and the
+       bound check see), and the gating checks of the four 1.5 runs

@@ -1078,20 +1078,24 @@ every run. The trailing edge is also checked by the bench's own count of L2
 lookup reads in the runs that set ``CONTROL.l2_disable``.
 
 A second edge check, ``tests/bench/macro_clock_check.sv``, is bound into the
-two macro models and is one of the bench files of ``lp/design.json``, so the
-sign-off's bench, gate-level and mutant runs all have it. It judges each
-macro's clock pin against the macro's own ``ce_in`` pin and the bench's core
-clock, by the same rule. Because it sits at the macro, it also sees a gate
-enabled by another macro's chip enable, and it runs on the netlists and on the
-sign-off's mutants, which are simulated from the synthesized RTL and so lose
-the gate's own check. It was added when the first sign-off run of the 1.5 base
-(``trumpeter_bpu-lp-base`` on commit ddaed6d) left one mutant alive,
+two macro models in the project's own simulations (``make lp-bench-sim`` and
+``make lp-mutants``). It judges each macro's clock pin against the macro's
+own ``ce_in`` pin and the bench's core clock, by the same rule, so it also
+sees a gate enabled by another macro's chip enable. It was written when the
+first sign-off runs of 1.5 (``trumpeter_bpu-lp-base`` and the others on
+commit ddaed6d) left one of the sign-off's mutants alive,
 ``u_counter_gate2.ce_last`` stuck at 0: a counter bank without its trailing
 edge keeps its last read data on its output instead of X, which no stage
-uses, so no output of the block changes. With the bound check the bench run
-``training`` kills that mutant (sign-off run with ``--only
-mutants,gatesim,coverage``, 29 of 30 caught, the three survivors those of
-1.4.1).
+uses, so no output of the block changes, and the sign-off simulates its
+mutants from the synthesized RTL, which has no edge check. Among the
+sign-off's bench files (commit b25f292) the bound check killed that mutant
+(bench run ``training``), but the sign-off's design check refuses a bench
+that reaches inside the design (``fail bench/inside: 2 places where the bench
+reaches inside the design: tests/bench/macro_clock_check.sv:47 bind
+fakeram_256x64, ...``), so it was taken out of ``lp/design.json`` again. The
+sign-off's mutant therefore survives in the 1.5 runs and is listed, and the
+project's own mutant ``lp_mutant_counter_trailing_edge`` is the same fault,
+which both edge checks kill in ``make lp-mutants``.
 
 .. list-table::
    :header-rows: 1
@@ -1108,7 +1112,7 @@ mutants,gatesim,coverage``, 29 of 30 caught, the three survivors those of
        and every figure of the workload must equal the row of
        ``trumpeter_bpu-eco2-base`` in ``runs/signoff.csv`` (40,139 cycles).
    * - ``make lp-mutants``
-     - four mutants of the gates, each killed by the bench runs that its
+     - five mutants of the gates, each killed by the bench runs that its
        patch names (``tests/cases/lp_mutant_*.patch``), which must first pass
        on the 1.5 RTL. A ``BENCH FAIL`` or an edge check error is a kill, and
        a run with neither counts as unjudged.
@@ -1167,6 +1171,10 @@ Own mutants
      - the gate open only in the chip enable's cycles
      - ``ring``, an L2 macro read outside a read-modify-write with
        ``CONTROL.l2_disable`` set (the edge check fails too)
+   * - ``lp_mutant_counter_trailing_edge``
+     - counter bank 2's gate alone open only in the chip enable's cycles,
+       the fault of the sign-off's surviving mutant
+     - ``workload``, through the edge checks alone, because no port changes
 
 The switch runs of ``make lp-bench-sim`` on the RTL of commit 905b1f4 counted
 no L2 lookup read while the switch was set:
@@ -1199,6 +1207,9 @@ Weaknesses
   crossed pair was tried (L2 way 1 on way 0's enable).
 * No bench can see the test enable, since the bench holds ``scan_en`` at 0
   and no chain runs through a macro. The netlist check stands in for it.
-* The gate's own edge check is left out of synthesis, so the gate-level runs
-  and the mutants of the sign-off do not have it. The check bound into the
-  macro models stands in for it there.
+* The gate's own edge check is left out of synthesis, and the sign-off's
+  bench may not reach inside the design, so the sign-off's gate-level runs and
+  mutants have neither edge check. A gate that drops a trailing edge of an L1
+  way or a counter bank is invisible there (the sign-off's surviving mutant
+  ``u_counter_gate2.ce_last`` stuck at 0); only the project's own
+  simulations of the RTL catch it.

@@ -53,8 +53,7 @@
     "files": [
       "build/lp/src/model/bpu_model.sv",
       "build/lp/src/tb/bpu_program.sv",
-      "build/lp/src/tb/trumpeter_bpu_tb.sv",
-      "tests/bench/macro_clock_check.sv"
+      "build/lp/src/tb/trumpeter_bpu_tb.sv"
     ],
     "inc": [],
     "data": [],

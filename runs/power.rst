@@ -1282,12 +1282,14 @@ mutant check passed all the same (28 of 30 caught at 1.0 GHz, 27 of 30 at
 
 Such a bank keeps its last read data on its output instead of X, which no
 stage uses, and the gate's own edge check is left out of synthesis, so no
-mutant run saw it. Commit b25f292 binds an edge check into the macro models
-(``tests/bench/macro_clock_check.sv``) among the sign-off's bench files, and
-it kills the mutant (*Trumpeter-BPU verification*, section Release 1.5).
-The check only watches each macro's ``clk`` and ``ce_in`` and drives
-nothing, so power is not affected by it, and the figures of these four runs
-stand.
+mutant run saw it. Commit b25f292 bound an edge check into the macro models
+(``tests/bench/macro_clock_check.sv``) among the sign-off's bench files,
+which killed the mutant, but the sign-off's design check refuses a bench that
+reaches inside the design, so the check runs only in the project's own
+simulations and the sign-off's mutant stays a listed survivor (*Trumpeter-BPU
+verification*, section Release 1.5). The check only watches each macro's
+``clk`` and ``ce_in`` and drives nothing, so power is not affected either
+way, and the figures of these four runs stand.
 
 The file list of the 0.9 GHz part (``lp/design-900mhz.json``) changed while
 the 0.9 GHz runs were under way. The report of
@@ -1316,8 +1318,9 @@ Not measured
   gates.
 * Why the 1.5 strip's clock tree draws 0.43 mW less than 1.4.1's and the
   base's about the same was not looked into.
-* None of the four runs had the bound edge check, and no 1.5 sign-off run
-  on b25f292 or later is part of this record.
+* No 1.5 sign-off run on a later commit than ddaed6d is part of this
+  record; the layouts of later commits are the same (``make
+  layouts-as-before``).
 
 Left open
 ---------
