@@ -716,6 +716,51 @@ of the 1.0 GHz part and the two 0.9 GHz runs that of the 0.9 GHz part. In
 each pair the base draws slightly more than the strip, the other way round
 from 1.4.1.
 
+Implementation runs
+~~~~~~~~~~~~~~~~~~~
+
+The 1.5 netlist synthesized with 25,271 cells and placed without trouble in
+both outlines (rows ``lp1-*`` of ``runs.csv``). After placement the worst
+gating check at the gates' enables was +215.4 ps (base) and +187.7 ps
+(strip) on ideal clocks, so the enables needed no care, and each gate stood
+within 13 um of its macro's clock pin (base). The clock tree stage took four runs
+to find how to join the gates to the tree (``build/lp-OUTLINE/cts.log``,
+lines ``macro_gates:``):
+
+.. list-table:: The gate stage's runs, base outline, macro clock against the flops' mean at SS after the tree
+   :header-rows: 1
+   :widths: 40 60
+
+   * - stage as run
+     - result
+   * - gate delay measured with all 16 gates on the tree's root net
+     - the root, loaded by 16 gates across the die, put every flop's clock
+       at 588 ps instead of 307 ps, so the target was wrong, and the gate
+       delay read 100 to 108 ps for the slow input slew
+   * - flops' arrival taken with the gates off, delay with each gate on its
+       nearest tree net, best net within 40 um chosen by its arrival alone
+     - six L2 gates joined one net, whose load made them +50 to +60 ps late
+   * - the best six nets within 40 um tried on the timer, gate by gate
+     - L2 ways at the die's top edge found only leaf nets within 40 um: +65
+       to +90 ps
+   * - the best eight nets within 100 um tried on the timer, two passes
+     - -23.2 to +23.5 ps (strip -8.3 to +16.1 ps), kept
+       (``flow/grade/lp.tcl``)
+
+On the routed layouts the macros' clocks lie within -32.7 to +18.2 ps of the
+flops that launch into them (base; 1.4.1 had -15.2 to +7.3 ps) and the
+gates' enables have +128.6 ps (base) and +142.5 ps (strip) at SS, by the
+flow's timer (``make macro-clocks``). Routing was clean at the first try in
+both outlines, and the final timing of the flow was +53.6 and +81.9 ps setup
+and +10.1 ps hold.
+
+A clean clone of commit b25f292 with an empty ``build/`` and HOME then built
+all twelve layouts with ``make signoff`` and found them equal to
+``runs/layouts.sha256``, the two 1.5 layouts included. Its sign-off runs
+were stopped once a CI run of the same commit had shown the design check
+failing on the bound edge check (see What failed on the way), since every
+1.5 run of that clone would have failed it.
+
 Breakdown of the 1.5 runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
