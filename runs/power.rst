@@ -673,7 +673,11 @@ Release 1.5
 
 The four sign-off runs of release 1.5 ran in the working folder on the
 layouts of commit ddaed6d, one layout of each outline signed off at both
-clocks. All four passed (``SIGNOFF PASS``):
+clocks, and again on commit 0257b24 with the same layouts, whose figures
+were the same to the last digit (the folders below hold the runs of
+0257b24, ``runs/signoff.csv`` their records). All passed (``SIGNOFF
+PASS``, 29 items each), and on 0257b24 with the release bars too (30 items
+each, folders ``build/signoff/release-lp-*``):
 
 .. list-table:: Power of the 1.5 sign-off runs at the workload, mW
    :header-rows: 1
