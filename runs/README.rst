@@ -86,4 +86,6 @@ Rows ``lp1-*`` are the implementation runs of release 1.5 (synthesis, the
 flow's placement and clock tree reports, and the final timing of the routed
 layouts), and ``try-lp-*-ddaed6d`` the first sign-offs of the 1.5 layouts,
 which passed but left one mutant of a gate alive (``power.rst``,
-``doc/verification.rst``).
+``doc/verification.rst``), and ``signoff-lp-*-0257b24`` the sign-offs of the
+same layouts that passed, also with the release bars, in the working
+folder.

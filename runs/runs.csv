@@ -92,3 +92,7 @@ try-lp-base-ddaed6d,sign-off,53.9,0.0,7.5,,0,6575.4,40573
 try-lp-strip-ddaed6d,sign-off,84.1,0.0,8.8,,0,6521.1,40057
 try-lp-900mhz-base-ddaed6d,sign-off,164.9,0.0,7.5,,0,6575.4,40573
 try-lp-900mhz-strip-ddaed6d,sign-off,195.1,0.0,8.8,,0,6521.1,40057
+signoff-lp-base-0257b24,sign-off,53.9,0.0,7.5,,0,6575.4,40573
+signoff-lp-strip-0257b24,sign-off,84.1,0.0,8.8,,0,6521.1,40057
+signoff-lp-900mhz-base-0257b24,sign-off,164.9,0.0,7.5,,0,6575.4,40573
+signoff-lp-900mhz-strip-0257b24,sign-off,195.1,0.0,8.8,,0,6521.1,40057
