@@ -1,6 +1,6 @@
 # Own checks of the 1.5 RTL
 
-.PHONY: lp-bench-sim lp-mutants lp-mutants-case lp-gate-scan lp-gate-scan-case lp-reset-check
+.PHONY: lp-bench-sim lp-bench-sim-case lp-reset-reach lp-reset-reach-case lp-mutants lp-mutants-case lp-gate-scan lp-gate-scan-case lp-reset-check
 
 # Locked testbench on the 1.5 RTL, with the model of the x4 clock gate
 LP_RTL_FILES := $(patsubst build/%,$(BUILD)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("lp/design.json"))["files"]))'))
@@ -9,43 +9,115 @@ LP_BENCH_LIST = $(LP_RTL_FILES) $(LP_SRC)/tb/models/*.sv $(LP_GATE_MODEL) \
   $(addprefix $(LP_SRC)/,model/bpu_model.sv tb/bpu_program.sv tb/trumpeter_bpu_tb.sv) tests/bench/macro_clock_check.sv
 LP_BENCH_RUNS := workload resets random_start reset_sweep handshake_resets redirects fills prefetch ring training stress
 
+# The runs of fills and training that the testbench patch adds, also alone on
+# a copy of the RTL built with the smallest queue depth
+LP_DEPTH_RUNS := refill_write update_drain
+LP_DEPTH16_SRC := $(LP_BUILD)/depth16/src
+
 # Runs that set CONTROL.l2_disable and count the lookup reads at the L2 macros
 LP_SWITCH_RUNS := resets random_start fills ring training
 
-LP_BENCH_RUN = $(SIMULATE_SERIAL) -f $(1) --top trumpeter_bpu_tb +test=$(2) +period_ns=1.0
+LP_BENCH_RUN = $(SIMULATE_SERIAL) -f $(1) --top trumpeter_bpu_tb +test=$(2) +period_ns=$(or $(3),1.0) $(4)
 
-# The workload's figures must be those of release 1.4.1 at 1.0 GHz
-LP_FIGURES_OF := $(DESIGN)-$(ECO2)-base
+# The same RTL with each macro on the core clock, for the workload's figures
+# without the gates (the edge check of tests/bench/macro_clock_check.sv
+# expects gated clocks, so it stays out of those runs)
+LP_UNGATED := $(LP_BUILD)/ungated
+LP_UNGATED_SRC := $(LP_UNGATED)/src
+
+$(LP_UNGATED_SRC)/applied.sha: $(LP_SRC)/applied.sha lp/without_gates.patch
+	rm -rf $(LP_UNGATED_SRC) && mkdir -p $(LP_UNGATED)
+	cp -r $(LP_SRC) $(LP_UNGATED_SRC)
+	patch -s -d $(LP_UNGATED_SRC) -p1 < lp/without_gates.patch
+	cat $^ | sha256sum > $@
+
+# Every FIGURE line of the workload with the gates ($(2)) must equal the one
+# without them ($(3)), at period $(1)
+LP_WORKLOAD_COMPARE = awk -v period=$(1) -v gated=$(2) ' \
+  /^FIGURE / { if (FILENAME == gated) with[$$2] = $$3; else without[$$2] = $$3 } \
+  END { if (!("cycles" in with) || !("cycles" in without)) { print "MISS: " period " ns: a workload run gives no cycle count"; exit 1 } \
+    for (name in without) if (!(name in with)) { print "MISS: " period " ns: no figure " name " with the gates"; failed = 1 } \
+    for (name in with) { \
+      if (with[name] != without[name]) { print "MISS: " period " ns: " name " " with[name] " with the gates, " without[name] " without"; failed = 1 } \
+      else print "workload at " period " ns: " name " " with[name] ", equal without the gates" } \
+    exit failed }' $(2) $(3)
 
 LP_BENCH_SIM := $(LP_BUILD)/bench
-lp-bench-sim: $(LP_SRC)/applied.sha
+LP_PERIODS := 1.0 1.111
+$(LP_DEPTH16_SRC)/applied.sha: $(LP_SRC)/applied.sha
+	rm -rf $(LP_DEPTH16_SRC) && mkdir -p $(dir $(LP_DEPTH16_SRC))
+	cp -r $(LP_SRC) $(LP_DEPTH16_SRC)
+	sed -i 's/^  parameter int FTQ_DEPTH = 32$$/  parameter int FTQ_DEPTH = 16/' $(LP_DEPTH16_SRC)/rtl/trumpeter_bpu.sv
+	grep -q '^  parameter int FTQ_DEPTH = 16$$' $(LP_DEPTH16_SRC)/rtl/trumpeter_bpu.sv
+	cp $< $@
+
+lp-bench-sim: $(LP_SRC)/applied.sha $(LP_UNGATED_SRC)/applied.sha $(LP_DEPTH16_SRC)/applied.sha
 	rm -rf $(LP_BENCH_SIM) && mkdir -p $(LP_BENCH_SIM)
 	printf '%s\n' $(LP_BENCH_LIST) > $(LP_BENCH_SIM)/bench.f
+	printf '%s\n' $(filter-out tests/bench/macro_clock_check.sv,$(subst $(LP_SRC)/,$(LP_UNGATED_SRC)/,$(LP_BENCH_LIST))) \
+	  > $(LP_BENCH_SIM)/ungated.f
+	printf '%s\n' $(subst $(LP_SRC)/,$(LP_DEPTH16_SRC)/,$(LP_BENCH_LIST)) > $(LP_BENCH_SIM)/depth16.f
 	@status=0; \
+	judge() { \
+	  if [ $$1 -eq 0 ] && [ "$$(tail -1 $$2)" = "BENCH PASS" ]; then echo "$$3: BENCH PASS"; \
+	  else echo "$$3: exit $$1, see $$2"; tail -3 $$2; status=1; fi; \
+	}; \
 	for run in $(LP_BENCH_RUNS); do \
 	  $(call LP_BENCH_RUN,$(LP_BENCH_SIM)/bench.f,$$run) > $(LP_BENCH_SIM)/$$run.log 2>&1; \
-	  code=$$?; \
-	  if [ $$code -eq 0 ] && [ "$$(tail -1 $(LP_BENCH_SIM)/$$run.log)" = "BENCH PASS" ]; then \
-	    echo "$$run: BENCH PASS"; \
-	  else \
-	    echo "$$run: exit $$code, see $(LP_BENCH_SIM)/$$run.log"; tail -3 $(LP_BENCH_SIM)/$$run.log; status=1; \
-	  fi; \
+	  judge $$? $(LP_BENCH_SIM)/$$run.log $$run; \
+	  $(call LP_BENCH_RUN,$(LP_BENCH_SIM)/bench.f,$$run,1.111) > $(LP_BENCH_SIM)/$$run-1.111.log 2>&1; \
+	  judge $$? $(LP_BENCH_SIM)/$$run-1.111.log "$$run at 1.111 ns"; \
+	done; \
+	for run in $(LP_DEPTH_RUNS); do \
+	  for period in $(LP_PERIODS); do \
+	    $(call LP_BENCH_RUN,$(LP_BENCH_SIM)/depth16.f,$$run,$$period) > $(LP_BENCH_SIM)/$$run-$$period-depth16.log 2>&1; \
+	    judge $$? $(LP_BENCH_SIM)/$$run-$$period-depth16.log "$$run at $$period ns, FTQ_DEPTH 16"; \
+	  done; \
 	done; \
 	for run in $(LP_SWITCH_RUNS); do \
 	  grep -m1 '^SUBTEST l2_macro_reads: ' $(LP_BENCH_SIM)/$$run.log | sed "s/^SUBTEST/$$run:/" | grep . \
 	    || { echo "$$run: no count of the L2 lookup reads"; status=1; }; \
 	done; \
-	awk -F, -v run=$(LP_FIGURES_OF) ' \
-	  FNR == NR { if ($$1 == run && $$2 ~ /^bench_/) recorded[substr($$2, 7)] = $$3; next } \
-	  /^FIGURE / { split($$0, word, " "); seen[word[2]] = 1; \
-	    if (!(word[2] in recorded)) { print "MISS: figure " word[2] " has no row of " run; failed = 1 } \
-	    else if (recorded[word[2]] != word[3]) { print "MISS: " word[2] " " word[3] ", " run " " recorded[word[2]]; failed = 1 } \
-	    else print "workload " word[2] " " word[3] ", as " run } \
-	  END { if (!("cycles" in recorded)) { print "MISS: " run " has no bench_cycles row"; failed = 1 } \
-	    for (name in recorded) if (!(name in seen)) { print "MISS: the workload gives no figure " name; failed = 1 } \
-	    exit failed }' \
-	  runs/signoff.csv $(LP_BENCH_SIM)/workload.log || status=1; \
+	for period in $(LP_PERIODS); do \
+	  for variant in bench ungated; do \
+	    $(SIMULATE_SERIAL) -f $(LP_BENCH_SIM)/$$variant.f --top trumpeter_bpu_tb +test=workload +period_ns=$$period \
+	      > $(LP_BENCH_SIM)/workload-$$variant-$$period.log 2>&1; \
+	    [ "$$(tail -1 $(LP_BENCH_SIM)/workload-$$variant-$$period.log)" = "BENCH PASS" ] \
+	      || { echo "workload, $$variant, $$period ns: no BENCH PASS"; status=1; }; \
+	  done; \
+	  $(call LP_WORKLOAD_COMPARE,$$period,$(LP_BENCH_SIM)/workload-bench-$$period.log,$(LP_BENCH_SIM)/workload-ungated-$$period.log) || status=1; \
+	done; \
 	exit $$status
+
+# The comparison must find a workload one cycle longer without the gates
+lp-bench-sim-case:
+	test -s $(LP_BENCH_SIM)/workload-ungated-1.0.log
+	awk '/^FIGURE cycles / { $$3 = $$3 + 1 } { print }' $(LP_BENCH_SIM)/workload-ungated-1.0.log > $(LP_BENCH_SIM)/workload-longer.log
+	! $(call LP_WORKLOAD_COMPARE,1.0,$(LP_BENCH_SIM)/workload-bench-1.0.log,$(LP_BENCH_SIM)/workload-longer.log) > $(LP_BENCH_SIM)/longer.log
+	grep -q '^MISS: 1.0 ns: cycles [0-9]* with the gates, [0-9]* without' $(LP_BENCH_SIM)/longer.log
+	@echo "the comparison finds the longer workload"
+
+# No flop, latch or clock gate that a reset does not clear may have its data
+# input reached by that reset's asynchronous assertion: in the 1.5 netlist
+# after synthesis, or in RESET_NETLIST. The 1.4.1 netlist, whose ring reset
+# selects the crossing's reset values itself, must fail with config_hold.
+RESET_REACH = python3 flow/checks/reset_reach.py $(1) $(CELL_LIBERTY)
+RESET_NETLIST ?= $(BUILD)/$(LP)/synth/$(DESIGN).v
+lp-reset-reach: $(LP_SRC)/applied.sha
+	$(MAKE) --no-print-directory synth LEVEL=$(LP)
+	mkdir -p $(LP_BUILD)/reset_reach
+	$(call RESET_REACH,$(RESET_NETLIST)) > $(LP_BUILD)/reset_reach/$(notdir $(patsubst %/,%,$(dir $(RESET_NETLIST)))).log 2>&1 \
+	  || { grep MISS $(LP_BUILD)/reset_reach/$(notdir $(patsubst %/,%,$(dir $(RESET_NETLIST)))).log | head; \
+	       tail -3 $(LP_BUILD)/reset_reach/$(notdir $(patsubst %/,%,$(dir $(RESET_NETLIST)))).log; exit 1; }
+	grep '^reset ' $(LP_BUILD)/reset_reach/$(notdir $(patsubst %/,%,$(dir $(RESET_NETLIST)))).log
+
+lp-reset-reach-case:
+	$(MAKE) --no-print-directory eco2-synth LEVEL=
+	mkdir -p $(LP_BUILD)/reset_reach
+	$(call RESET_REACH,$(BUILD)/$(ECO2)/synth/$(DESIGN).v) > $(LP_BUILD)/reset_reach/case.log 2>&1; test $$? -eq 1
+	grep -q 'MISS: u_config_sync.config_hold.* the u_ring_reset assertion reaches it' $(LP_BUILD)/reset_reach/case.log
+	grep '^reset ' $(LP_BUILD)/reset_reach/case.log
+	@echo "the check finds the ring reset at config_hold in the 1.4.1 netlist"
 
 # Own mutants of the macros' clock gates, each to be killed by a bench run.
 # Besides the bench's own failure, the gate's edge check ($error in

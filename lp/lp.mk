@@ -11,7 +11,7 @@
 LP := lp
 LP_BUILD := $(BUILD)/$(LP)
 LP_SRC := $(LP_BUILD)/src
-LP_PATCHES := $(ECO2_PATCHES) lp/rtl.patch
+LP_PATCHES := $(ECO2_PATCHES) lp/rtl.patch lp/bench.patch
 LP_LAYOUT := $(BUILD)/$(LP)-$(OUTLINE)
 LP_CONFIG_1ghz := signoff/$(DESIGN)-$(LP).toml
 LP_CONFIG_900mhz := signoff/$(DESIGN)-$(LP)-900mhz.toml
@@ -110,6 +110,7 @@ lp-signoff: lp-final
 	  for check in lp-gate-scan lp-gate-scan-case; do \
 	    $(MAKE) --no-print-directory $$check OUTLINE=$(OUTLINE) LEVEL= GATE_NETLIST=$(LP_LAYOUT)/final.v || status=1; \
 	  done; \
+	  $(MAKE) --no-print-directory lp-reset-reach OUTLINE=$(OUTLINE) LEVEL= RESET_NETLIST=$(LP_LAYOUT)/final.v || status=1; \
 	else \
 	  for check in views views-case; do \
 	    $(MAKE) --no-print-directory $$check OUTLINE=$(OUTLINE) LEVEL=$(LP) PART=900mhz || status=1; \

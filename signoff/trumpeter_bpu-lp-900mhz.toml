@@ -77,13 +77,13 @@ reason = "request and acknowledge toggles of the configuration handshake, and th
 scheme = "qualified"
 from = ["u_config_sync.config_hold"]
 to = ["u_config_sync.cfg"]
-reason = "configuration held in the ring domain during the handshake; cfg loads it only on the synchronized request"
+reason = "config_hold loads only at the ring_clk edge that toggles the request, from logic that no asynchronous reset reaches, and holds still until the acknowledge returns; cfg loads it only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_sync.status_hold"]
 to = ["u_config_sync.status_copy"]
-reason = "status counters held in the core domain during the handshake; status_copy loads them only on the synchronized acknowledge"
+reason = "status_hold holds still from the core acknowledge until the next request, and stops following the counters within three clk cycles of a ring reset's end; status_copy loads it on the synchronized acknowledge, and once at the second ring_clk edge after a ring reset, two ring_clk cycles after the reset's end"
 
 # Resets. Functional mode holds scan_mode low, so each raw reset reaches only
 # its own two-flop synchronizer. Test mode hands the pins to the reset trees
@@ -94,14 +94,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.stage1", "u_core_reset.stage2"]
 modes = ["func"]
-reason = "core reset, asserted at any time and released through bpu_reset_sync on clk"
+reason = "core reset, asserted at any time and released through bpu_reset_sync on clk; the assertion reaches only flops that the reset clears and clock gates that it holds open"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
 modes = ["func"]
-reason = "ring reset, asserted at any time and released through bpu_reset_sync on ring_clk"
+reason = "ring reset, asserted at any time and released through bpu_reset_sync on ring_clk; the assertion reaches only flops that the reset clears, among them the registered copies that select the reset values and hold the handshake"
 
 # The kept abstract: ports, pins and their order, and the die of the
 # outline's 1.3 layout (the project's kept-abstract check adds the M9 straps)
