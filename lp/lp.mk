@@ -122,6 +122,9 @@ lp-signoff: lp-final
 # simulation of the 1.5 RTL
 include lp/checks.mk
 
+# Probe of the configuration crossing
+include lp/crossing.mk
+
 # Power by kind and unit, and the macros' access counts on the workload
 include lp/power.mk
 
