@@ -238,7 +238,8 @@ back end returns in the redirect and in training.
        this block at or after ``start_slot``; an entry of type 0 makes the
        block an L1 hit but sets no ``hit`` bit), bits 2:1 ``slot[3:2]`` of that branch
        (``slot[1:0]`` is k), bits 5:3 its type, bits 7:6 the counter value
-       read from counter bank k
+       read from counter bank k (0 in an entry queued while
+       ``CONTROL.predict`` is 0)
    * - [109:108]
      - ``source``
      - 0 L1 hit, 1 L2 hit, 2 L2 miss, 3 no lookup (predictor disabled, or a
@@ -271,7 +272,8 @@ entry that waits in the output register before the eighth redirect after it
 was queued; the back end can't redirect that often without fetch running.
 After the fill the block predicts the same block
 again, from the entry's ``start_slot``, and queues it with ``refill`` set;
-fetch delivers that entry's instructions.
+fetch delivers that entry's instructions. With ``CONTROL.predict`` at 0 the
+refill entry is queued without a lookup, with ``source`` 3 and ``refill`` set.
 
 Fill beat
 ---------
@@ -311,7 +313,9 @@ of type 0, slot 0, with ``last`` set; it is stored in way 0 of both levels.
 The block takes every fill beat into its fill buffer (8 beats). It lowers
 ``fetch_fill_ready`` while the buffer is full and during reset and
 initialization. Each beat is written to the L1 BTB way ``slot[1:0]`` and the
-L2 BTB way ``slot[2:0]`` of the block's sets, also when it is stale. A fill
+L2 BTB way ``slot[2:0]`` of the block's sets, also when it is stale. A beat of
+type 0 is stored in way 0 of both levels, whatever its slot, and so is a
+training insert of type 0. A fill
 restarts prediction only when its ``line`` and ``epoch`` match the ``miss``
 entry that the predictor waits for, and only after its last beat is written.
 
@@ -337,14 +341,18 @@ Redirect
      - return-stack pointer to continue from (the entry's ``ras_ptr``, plus 1
        after a call, minus 1 after a return, modulo 16)
 
-The redirect is registered at the south edge and used one cycle later. It
-advances the epoch, drops every queue entry that is not yet in the output
-register, ends any wait for an L2 result or a fill, and drops the replies of
-every outstanding probe. The return stack is repaired by its pointer alone;
-its entries keep their contents. After every core reset the predictor is idle
-until a redirect gives the start address, so the back end sends one after
-each reset. A redirect taken during initialization is held, and the last one
-taken is applied when initialization ends.
+The redirect is registered at the south edge and used one cycle later. For a
+redirect taken at edge t whose first block hits in L1, with the output
+register free, that block is offered in the cycle after edge t+4, so that
+fetch can take it at edge t+5. An L1 refill, a fill beat or a training update
+that takes the cycle of its lookup delays it. The redirect advances the epoch,
+drops every queue entry that is not yet in the output register, ends any wait
+for an L2 result or a fill, and drops the replies of every outstanding probe.
+The return stack is repaired by its pointer alone; its entries keep their
+contents. After every core reset the predictor is idle until a redirect gives
+the start address, so the back end sends one after each reset. A redirect
+taken during initialization is held, and the last one taken is applied when
+initialization ends.
 
 Training record
 ---------------
@@ -423,8 +431,9 @@ Branch types
      - return
      - always taken, to the top of the return stack, which it pops
    * - 5 to 7
-     - reserved
-     - treated as 0
+     - reserved (stored in the way of their slot like a branch)
+     - never, though such an entry makes the block an L1 hit without a way
+       ``hit``
 
 Prediction
 ----------
@@ -615,12 +624,35 @@ status counter are separate reads and need not come from one snapshot.
      - redirects taken
 
 The configuration registers live in the ring domain. The core copies them
-through a request and acknowledge handshake behind two-flop synchronizers, so
-a write reaches the core within 16 ``clk`` cycles after the ``ring_clk``
-edge that takes the data byte, plus three ``ring_clk`` cycles. The status
-counters count in the core domain and are copied to the ring domain the same
-way; a read returns a snapshot at most 12 ``ring_clk`` cycles old. The four
-counters are cleared by the core reset.
+through a request and acknowledge handshake behind two-flop synchronizers.
+The status counters count in the core domain, are cleared by the core reset
+and are copied to the ring domain the same way. The crossing is bounded as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 30 22
+
+   * - bound
+     - counted from
+     - until
+     - limit
+   * - write
+     - the ``ring_clk`` edge that takes the data byte
+     - the core's copy holds the written value
+     - 16 ``clk`` + 3 ``ring_clk`` cycles
+   * - ring reset
+     - the ``ring_clk`` edge that takes the reset
+     - the core's copy holds the reset values
+     - 16 ``clk`` + 3 ``ring_clk`` cycles
+   * - reload
+     - edge R of a core reset (see `Resets`_)
+     - the core's copy holds the ring's values
+     - 16 ``clk`` + 3 ``ring_clk`` cycles
+   * - status age
+     - the snapshot that a status read returns
+     - the ``ring_clk`` edge that takes the read's data byte
+     - 12 ``ring_clk`` cycles
 
 Resets
 ------
@@ -637,7 +669,7 @@ Resets
        queue, the fill buffer, the filter, credits and status counters. The
        ring's registers keep their values. The core's copy restarts from the
        reset values (``l2_disable`` and ``filter_disable`` 0) and takes the ring's values within
-       the write bound of `Configuration ring`_, counted from edge R, so they
+       the reload bound of `Configuration ring`_, so they
        are in force before initialization ends. Minimum low time: 8 ``clk`` cycles. The reset ends at
        the third rising edge of ``clk`` after ``rst_n`` rises (edge R): from
        R on, redirects are taken. The initialization sweep then writes all 256
@@ -647,7 +679,8 @@ Resets
        the last redirect taken.
    * - ``ring_rst_n``
      - Returns the ring registers to their reset values and the ring to idle.
-       The core takes the defaults through the normal handshake. Minimum low
+       The core takes the defaults through the normal handshake, within the
+       ring reset bound of `Configuration ring`_. Minimum low
        time: 4 ``ring_clk`` cycles. The reset ends at the third rising edge of
        ``ring_clk`` after ``ring_rst_n`` rises; bytes are read from that edge
        on. ``ring_out`` is 0 during the reset.
@@ -739,11 +772,10 @@ Where requests meet
        the L2 misses; never a second ``miss`` entry
    * - core reset around a change of ``l2_disable``
      - the core's copy is 0 from the reset and takes the ring's value within
-       the write bound after edge R, before initialization ends
+       the reload bound, before initialization ends
    * - ring reset around a change of ``l2_disable``
-     - the register returns to 0 and the core takes that within the write
-       bound of the edge that takes the reset; a write after the reset takes
-       effect as any other
+     - the register returns to 0 and the core takes that within the ring
+       reset bound; a write after the reset takes effect as any other
    * - current-epoch miss of a line that the filter holds, with
        ``CONTROL.filter_disable`` 1 in the core
      - the line is queued for a credit unless it already waits or the four

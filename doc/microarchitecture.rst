@@ -184,8 +184,9 @@ row). Both happen on one grant, so a beat takes two cycles of the L2 macros.
 When the last beat of the awaited block is granted and its ``line`` and
 ``epoch`` match the ``miss`` entry, the predictor restarts one cycle later at
 that block with ``refill`` set. The refill block is queued five cycles after
-its last beat is taken when the macros are free, and six when the beats come
-back to back, since each beat holds the L2 macros for two cycles.
+its last beat is taken when the macros are free, and *b* + 4 cycles when *b*
+beats come back to back, since each beat holds the L2 macros for two cycles
+(seven cycles for three beats).
 
 Every beat that is in the buffer when a redirect is applied, or is taken in
 that cycle, is marked stale. It is still written to the BTBs but never

@@ -13,7 +13,7 @@ carries them into the core clock and brings the status counters back.
 Fetch target queue
 ------------------
 
-The queue holds ``FTQ_DEPTH`` entries of 112 bits (16 to 32, 24 by default) in
+The queue holds ``FTQ_DEPTH`` entries of 112 bits (16 to 32, 32 as built) in
 flops. Each entry has its own clock gate, opened only in the cycle that writes
 it. Four pointers walk the entries in order, each with a lap bit so that a full
 queue differs from an empty one:
@@ -137,8 +137,9 @@ Configuration ring
 ``ring_clk`` cycle later. In its idle state a byte with bit 7 set starts a frame
 and every other byte passes unchanged. The byte after the header is the hop
 count, which leaves decremented by one (0 leaves as 0xFF). When the incoming hop
-count is 0 the frame belongs to this block. A write takes the data byte at the
-edge that samples it, and a read replaces the data byte with the register value.
+count is 0 the frame belongs to this block. A write is committed to its register
+at the ``ring_clk`` edge after the one that samples its data byte, and a read
+replaces the data byte with the register value.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +152,7 @@ edge that samples it, and a read replaces the data byte with the register value.
    * - 0x00
      - ``CONTROL``
      - 0x03
-     - bits 1:0 write and read, others read 0
+     - bits 3:0 write and read, others read 0
    * - 0x01
      - ``RUNAHEAD``
      - 0x08
@@ -182,8 +183,8 @@ Crossing between the clocks
 A round goes as follows:
 
 #. At a ``ring_clk`` edge where the acknowledge has caught up, the ring side
-   copies the register values after that edge (including a write at that edge)
-   into a hold register and toggles its request.
+   copies the register values after that edge (including a write committed at
+   that edge) into a hold register and toggles its request.
 #. The request crosses a two-flop synchronizer. When the core sees it toggle,
    it copies the hold register into ``cfg``, copies its four counters into a
    snapshot register and toggles the acknowledge.
@@ -195,30 +196,48 @@ Each hold register stays still from the edge that loads it until the other side
 has copied it, so both are qualified data behind a synchronizer. A round takes
 three ``ring_clk`` cycles, or four when a synchronizer resolves late.
 
+The table sets the simulated worst against the bounds of *Trumpeter-BPU
+interface*, section Configuration ring.
+
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 22 38
 
    * - figure
-     - bound
+     - interface bound
      - simulated worst
    * - ring data-byte edge to ``cfg``
-     - 3 ``ring_clk`` + 4 ``clk``
-     - 23.9 ns (2 ``ring_clk`` + 4 ``clk``)
+     - 16 ``clk`` + 3 ``ring_clk``
+     - 32.8 ns at 1.0 ns, 33.3 ns at 1.111 ns (3 ``ring_clk`` + 3 ``clk``)
    * - first edge of a ring reset to the reset values in ``cfg``
-     - 3 ``ring_clk`` + 4 ``clk``
-     - 23.9 ns
+     - 16 ``clk`` + 3 ``ring_clk``
+     - 32.8 ns at 1.0 ns, 33.3 ns at 1.111 ns
    * - age of a status snapshot at a read
-     - 8 ``ring_clk``
-     - 5.8 ``ring_clk``
-   * - end of a core reset to ``cfg`` reloaded
-     - 4 ``ring_clk`` + 4 ``clk``
-     - 29.4 ns
+     - 12 ``ring_clk``
+     - 6 ``ring_clk``
+   * - edge R of a core reset to ``cfg`` reloaded
+     - 16 ``clk`` + 3 ``ring_clk``
+     - 29.0 ns at 1.0 ns, 28.9 ns at 1.111 ns
 
-The simulated figures are the worst seen in every testbench run and in 100
-seeds each of the stress, reset, reset sweep and ring runs, at a ring period of
-10 ns against the 1.111 ns core clock. The simulator has no metastability, so it
-never shows the extra synchronizer cycle of the bounds.
+The simulated figures come from ``make lp-crossing`` on release 1.5, which runs
+the bench runs ``ring``, ``resets``, ``reset_sweep``, ``handshake_resets`` and
+``stress`` at a core clock of 1.0 and 1.111 ns and a ring period of 10 ns. A
+probe beside the testbench measures each write from the ``ring_clk`` edge that
+takes its data byte to the first ``clk`` edge at which ``cfg`` holds the
+written configuration. A write that a ring reset overtakes counts until ``cfg``
+holds its value or the reset values. Each ring reset is measured from the edge
+that takes it to the ``clk`` edge after which ``cfg`` holds the reset values
+for the rest of the reset, and each core reset from edge R to the ``clk`` edge
+at which ``cfg`` equals the ring registers. At each period the runs give about
+1,200 writes, 200 ring resets and 280 core resets, against bounds of 46.0 ns at
+1.0 ns and 47.8 ns at 1.111 ns. The worst write waits one ``ring_clk`` cycle for
+its commit and two more for the next round, then three ``clk`` edges for the
+request's synchronizer and the copy. The probe also compares every handshake
+round with the registers on either side of its edge, and none of the 10,574
+rounds at 1.0 ns and 11,046 at 1.111 ns carried a value that the registers
+never held. The age of the snapshot is the testbench's own figure from the
+same runs. The simulator has no metastability, so it never shows the extra
+synchronizer cycle of a round.
 
 Only the ring side of the handshake is reset. The core side (the acknowledge and
 its two synchronizers) follows the ring side's request and is not reset by
@@ -229,26 +248,38 @@ handshake never notices a core reset. ``cfg`` returns to its reset values and
 takes the ring registers again at the first round after the reset ends, and the
 counters restart from 0 in the next snapshot.
 
-A ring reset works on the handshake like a write of the reset values at its
-first edge. For four ``ring_clk`` edges the rounds go on, and the hold register
-is loaded with the reset values, so the round that starts in those edges carries
-them into ``cfg`` within the bound of a write. A write just before the reset is
-therefore replaced in ``cfg`` within its own bound, by its value or by the reset
-values, instead of waiting for the end of the reset. From the fifth edge on the
-request is held at 0, which is also what brings the handshake out of its unknown
-state at power-up. When the reset ends, the next round carries the registers
-into ``cfg`` again.
+The ring node keeps a copy of the synchronized ring reset, taken at every
+``ring_clk`` edge. Only that copy resets the configuration registers, selects
+the reset values into the crossing and resets the ring side of the handshake,
+so an assertion that arrives just before an edge never mixes old and reset
+values. A ring reset works on the handshake like a write of the reset values at
+its first edge, the edge that takes the reset. The hold register is loaded with
+the reset values from the second edge on, and the rounds go on for five edges.
+Rounds start at most four edges apart, so one of them starts in the second to
+the fifth edge and carries the reset values into ``cfg`` within the bound of a
+write. A round at the first edge still carries the registers, with a write
+committed at that edge, and a write whose data byte comes at the first edge is
+lost. A write just before the reset is therefore replaced in ``cfg`` within its
+own bound, by its value or by the reset values, instead of waiting for the end
+of the reset. From the sixth edge on the request is held at 0, which is also
+what brings the handshake out of its unknown state at power-up. When the reset
+ends, its copy rises at the next edge, and the first round can start at the
+edge after that and carry the registers into ``cfg`` again. Releases 1.0 to
+1.4.1 select the reset values with the synchronized reset itself and commit a
+write at the edge of its data byte, so in those releases the reset values are
+loaded from the first edge, the request is held from the fifth and the snapshot
+is copied at the first edge after the reset.
 
 The ring side copies no snapshot while the ring is in reset, and the core, which
 sees the reset through a third synchronizer, refreshes its snapshot every cycle.
-The first ``ring_clk`` edge after the reset copies the snapshot without waiting
-for a round, because the acknowledge of the request that the reset cleared may
-still be on its way back. That copy is safe and at most one ``ring_clk`` cycle
-old. The refresh stops within three ``clk`` cycles of the end of the reset, a
-full ``ring_clk`` cycle before the copy, and the request has not changed since
-the fifth edge of the reset. This relies on the minimum length of the ring reset
-(4 ``ring_clk`` cycles), which keeps the synchronized reset low for at least six
-edges.
+The second ``ring_clk`` edge after the end of the reset copies the snapshot
+without waiting for a round, because the acknowledge of the request that the
+reset cleared may still be on its way back. That copy is safe and at most two
+``ring_clk`` cycles old. The refresh stops within three ``clk`` cycles of the
+end of the reset, well before the copy two ``ring_clk`` cycles later, and the
+request has not changed since the sixth edge of the reset. This relies on the
+minimum length of the ring reset (4 ``ring_clk`` cycles), which keeps the
+synchronized reset low for at least six edges.
 
 Decisions
 ---------

@@ -481,14 +481,13 @@ case.
      - ``CONTROL`` reads 0x03, every entry after initialization is looked
        up, and ``REDIRECT_COUNT`` is exact, counted from the reset.
 
-The interface gives no bound of its own for the reset values to reach the
-core after a ring reset. It says that the core takes them through the normal
-handshake and that the reset acts as a write of the reset values would, so
-the run holds them to the write bound counted from the edge that takes the
-reset. The bench's configuration model in the other runs is looser and
-allows the old value until that bound after the reset ends. Whether a write
-taken just before a ring reset reaches the core ahead of the reset values is
-not stated, and the run accepts either. The interface asks only the block's
+The interface bounds the ring reset on its own (*Trumpeter-BPU interface*,
+section Configuration ring) at 16 ``clk`` and 3 ``ring_clk`` cycles from the
+edge that takes the reset, the same as a write, and the run holds the reset
+values in the core to that bound. The bench's configuration model in the other
+runs is looser and allows the old value until that bound after the reset ends.
+Whether a write taken just before a ring reset reaches the core ahead of the
+reset values is not stated, and the run accepts either. The interface asks only the block's
 outputs to hold their data until the transfer, so the training decoys on an
 input whose ready is low stay within it.
 
@@ -501,6 +500,12 @@ reads failed. A record taken from data offered at an earlier edge while ready
 was low moved counters the wrong way, and the ``training`` run without
 decoys passed that copy. A fill restart that ignores the epoch let the older fill restart
 the newer epoch in 15 steps of ``stale_fill_order``.
+
+The bench checks the copies into ``cfg`` against their bounds without
+measuring them. On release 1.5 ``make lp-crossing`` measures them, with a probe
+beside the testbench in five of the runs at 1.0 and 1.111 ns, and fails on a
+write, ring reset or reload latency over its bound or on a handshake round that
+carries a write the registers dropped.
 
 Release 1.1: the L2 lookup switch
 ---------------------------------
