@@ -39,8 +39,8 @@ layers of the 1.3 database alone, and release 1.4.1 is that change signed
 off. It serves both parts and is signed off against the limits of each, and
 section Release 1.4.1 gives what differs.
 Release 1.5 is a new stepping of 1.4.1's function in 1.3's abstract, with
-each macro's clock gated by its chip enable for power, for both parts
-(section Release 1.5).
+three faults of the 1.4.1 RTL mended and each macro's clock gated by its chip
+enable for power, for both parts (section Release 1.5).
 
 Ports, pins, outlines and the grid are those of 1.0, and every figure here
 holds for all releases unless the text names one. The clock tree, the
@@ -725,13 +725,26 @@ mask set identical to 1.3 in both outlines.
 Release 1.5
 -----------
 
-Release 1.5 is a new stepping with the function of 1.4.1, cycle for cycle,
-made for power. Each of the 16 macros is clocked through a clock gate of its
+Release 1.5 is a new stepping with the function of 1.4.1, made for power.
+Each of the 16 macros is clocked through a clock gate of its
 own (``bpu_macro_clock_gate``, an ``ICGx4_ASAP7_75t_L`` beside the macro's
 clock pin), which passes the clock in every cycle in which the macro's chip
 enable is high and in the one cycle after it. The interface, the register map
-and every throughput figure are those of 1.4.1, and the workload takes the
-same number of cycles at each clock.
+and every throughput figure are those of 1.4.1. Three faults of the 1.4.1 RTL
+are mended, and the chip sees them at the ports as follows:
+
+* a fill beat or training insert that lands in an L1 way while an L2 lookup
+  of the same set is in flight stays in L1, instead of being replaced by the
+  lookup's refill;
+* a full update queue drains, one lookup cycle in two, also while a fill beat
+  waits, so ``be_train_ready`` rises again within a few tens of cycles;
+* a ring write is committed one ``ring_clk`` edge after its data byte, and a
+  ring reset's values reach the core from its second edge, so the core sees
+  the old configuration and then the reset values, never a mix of the two.
+
+Each stays inside the interface's bounds (*Trumpeter-BPU interface*, section
+Configuration ring). The workload's cycle count is recorded by each sign-off
+run, and the gates add no cycle to it.
 
 The die, the signal pins of all four edges and the M9 straps are those of
 1.3 (``make lp-kept-abstract``), so a chip floorplan made for the 1.3 or

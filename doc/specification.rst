@@ -1389,9 +1389,9 @@ and ``make signoff`` runs all four beside those of the earlier releases.
 Release 1.5: the macros' clocks gated
 -------------------------------------
 
-Release 1.5 is a new stepping with the function of release 1.4.1, cycle for
-cycle: the 1.0 RTL with late change 1 and late change 2, both now made in the
-RTL. It is a new implementation of that RTL, with the spare cells of the 1.3
+Release 1.5 is a new stepping with the function of release 1.4.1: the 1.0 RTL
+with late change 1 and late change 2, both now made in the RTL, and with three
+faults of that RTL mended (see Mended faults below). It is a new implementation of that RTL, with the spare cells of the 1.3
 stage, in each outline's 1.3 abstract (the die, the signal pins of all four
 edges in the same order and the M9 straps), so it drops into the chip's
 floorplan in place of the earlier layouts. One layout of each outline serves
@@ -1593,6 +1593,51 @@ that of its four sign-off runs, given in the run record *Power of release
 1.4.1 and the macros' clock gates*, section Release 1.5, and in the README's
 table of targets.
 
+Mended faults
+~~~~~~~~~~~~~
+
+Three faults of the 1.4.1 RTL reach the block's ports. Release 1.5 mends them
+in its RTL patch. Releases 1.0 to 1.4.1 keep them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - fault in 1.0 to 1.4.1
+     - release 1.5
+     - check
+   * - An L1 refill from an L2 hit writes back the entry that the L2 lookup
+       read, over a fill beat or training insert that was granted to the same
+       L1 way in the two cycles after the L2 read.
+     - The arbiter keeps the set and way of the BTB writes of the last two
+       cycles and leaves each such way out of the refill, so the written entry
+       stays in L1.
+     - bench run fills (``refill_write``)
+   * - A fill beat waiting in a buffer that is not full keeps a full update
+       queue's insert from every lookup cycle while lookups run.
+     - The insert takes its lookup cycle also while a beat waits, and that
+       cycle writes the beat first, so both drain.
+     - bench run training (``update_drain``)
+   * - The synchronized ring reset, asserted asynchronously, selects the
+       reset values at the D pins of ``config_hold``, which loads without a
+       reset at handshake edges during the reset's first edges, so the core
+       can take a mix of old and reset values.
+     - A copy of the ring reset taken at each ``ring_clk`` edge alone resets
+       the configuration registers, selects the reset values and drives the
+       handshake's reset, and a write is committed one edge after its data
+       byte. In the core, the redirect data register and the scanner's credit
+       count no longer take the core reset as data.
+     - ``make lp-reset-reach`` on the netlists, ``make lp-crossing``
+       (*Trumpeter-BPU verification*, section Release 1.5)
+
+The mend of the update queue can change the workload's length, so the 1.5
+limits record the workload's cycle count instead of bounding it. In the
+project's simulator the workload takes 40,129 cycles at 1.0 GHz and 40,062 at
+0.9 GHz, against 40,139 and 40,053 for the unmended RTL, and the same RTL
+without the macros' clock gates gives the same counts, so the gates add no
+cycle (``make lp-bench-sim``). The sign-off's own runs record their counts
+(README, section Targets).
+
 The kit's macro model
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1609,7 +1654,8 @@ How it is built
 The level is ``lp``. ``make lp-source`` copies the frozen ``rtl/``, ``tb/``
 and ``model/`` to ``build/lp/src`` and applies late change 1's patches, late
 change 2's and ``lp/rtl.patch``, which adds ``rtl/bpu_macro_clock_gate.sv``
-and the 16 gates. ``make lp-synth`` synthesizes the copy with the grade's
+and the 16 gates and mends the three faults, and then the testbench patch
+``lp/bench.patch`` with the tests of the first two. ``make lp-synth`` synthesizes the copy with the grade's
 constraints into ``build/lp/synth``. ``make final LEVEL=lp OUTLINE=base`` (or
 ``strip``) runs the flow of 1.3, with the spare stage and the gate stage, in
 ``build/lp-OUTLINE``, with the settings of ``flow/grade/lp.tcl``.
@@ -1626,14 +1672,14 @@ runs                                   configuration                            
 The design files are ``lp/design.json`` and ``lp/design-900mhz.json``. The
 limits (``signoff/trumpeter_bpu-lp-OUTLINE.limits.toml`` and
 ``signoff/trumpeter_bpu-lp-900mhz-OUTLINE.limits.toml``) are the grade's or
-the 0.9 GHz part's with the outline's die, the power ceiling and 1.4.1's
-workload cycle count and length. The sign-off's frozen check holds the
+the 0.9 GHz part's with the outline's die, the power ceiling and the
+workload's length, and they record the workload's cycle count. The sign-off's frozen check holds the
 ports, pins, pin order and outline of the outline's 1.3 layout, and ``make
 lp-kept-abstract`` adds the M9 straps. ``make lp-signoff OUTLINE=...
 PART=1ghz`` (or ``900mhz``) runs one sign-off. With the 1.0 GHz run it also
 runs the layout's own checks: the routed targets, scan shift, views and
 reset removal, the kept abstract against 1.3, the spare census, the
-four-state reset simulation and the gates' test enables in the final
-netlist. With the 0.9 GHz run it builds that part's views. ``make signoff``
+four-state reset simulation, the gates' test enables and the reset reach in
+the final netlist. With the 0.9 GHz run it builds that part's views. ``make signoff``
 runs all four beside the earlier releases and compares the edges of the two
 1.5 outlines (``make lp-kept-pins``).

@@ -1066,11 +1066,61 @@ Weaknesses
 Release 1.5: the macros' clocks gated
 -------------------------------------
 
-Release 1.5 has the function of release 1.4.1 cycle for cycle, and its
-sign-off runs 1.4.1's bench, locked and unchanged, on the 1.5 RTL at 1.0 ns
-and at 1.111 ns. The workload's cycle count is a goal of each run (40,139 at
-1.0 GHz and 40,053 at 0.9 GHz), so a gate or an enable that cost a cycle
-would fail it (design review R34).
+Release 1.5 has the function of release 1.4.1 with three of its faults
+mended (*Trumpeter-BPU specification*, section Release 1.5). Its sign-off
+runs 1.4.1's bench with the testbench patch ``lp/bench.patch`` on the 1.5 RTL
+at 1.0 ns and at 1.111 ns. The patch adds the test of the first fault,
+``refill_write``, to bench run ``fills`` and that of the second,
+``update_drain``, to bench run ``training``, since the sign-off takes at most
+twelve runs and no parameter passed to the design. The mend of the update
+queue changes the workload's length, so the sign-off records the workload's
+cycle count, and ``make lp-bench-sim`` holds every figure of the workload to
+that of the same RTL without the macros' gates at both clocks. A gate or an
+enable that cost a cycle would fail that comparison (design review R34).
+
+The tests of the mended faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - test
+     - what it does, and what the unmended RTL gives
+   * - ``refill_write``
+     - 72 rounds, each a redirect to a line that falls through to a line
+       whose branch (slot 4 to 7) is only in the L2, with that branch
+       rewritten as a call by a training insert at edges t+0 to t+5, by a
+       stale fill beat at t+1 to t+7, or by an insert while a second redirect
+       drops the L2 result. After every write has landed, the line must hit
+       in L1 with the call. The unmended RTL keeps the old jump in every
+       insert round and in the beat rounds at t+1 to t+6 (``BENCH FAIL ...
+       the L1 predicts line ... from the replaced branch, not the call``).
+   * - ``update_drain``
+     - a loop of L1 hits with fetch always ready, one stale fill beat (or a
+       full fill buffer drained below full) waiting, and 12 BTB inserts back
+       to back, plus 12 counter steps as a control. All records must be taken
+       within 3,000 cycles, with ``be_train_ready`` never low for more than
+       40 cycles. The unmended RTL takes 8 of 12 and holds
+       ``be_train_ready`` low for the rest of the run.
+   * - ``make lp-reset-reach``
+     - the netlist check ``flow/checks/reset_reach.py``: the data input of
+       every flop, latch and clock gate that the asynchronous assertion of
+       ``u_core_reset`` or ``u_ring_reset`` reaches must be 0 or 1 with that
+       reset asserted (three-valued, ``scan_en`` and ``scan_mode`` low). The
+       1.5 netlist after synthesis and each final netlist give 424 and 12
+       elements reached, all cleared. ``make lp-reset-reach-case`` must see
+       the 1.4.1 netlist fail, with 146 misses at ``config_hold``,
+       ``status_copy``, ``ring_request``, the redirect data register and the
+       scanner's credit count.
+   * - ``make lp-crossing``
+     - the probe of the crossing (section Resets across the crossing)
+       measures every write, ring reset and reload and fails on a round that
+       carries a value the registers never held. ``make lp-crossing-case``
+       must see it report the leak on ``tests/cases/ring_select_only.patch``,
+       a ring mend that takes only the crossing's select from the registered
+       copy, which every bench run passes at 1.0 ns.
+
+
 
 The bench sees only the ports and the macro models are locked, so the gates
 are also checked from inside. ``bpu_macro_clock_gate`` holds an edge check
@@ -1109,13 +1159,19 @@ which both edge checks kill in ``make lp-mutants``.
    * - check
      - what it shows, and its broken case
    * - ``make lp-bench-sim``
-     - eleven runs of the bench (``stress`` once) on the 1.5 RTL at 1.0 ns in
-       the simulator, with a model of the ICGx4 cell from ``tests/models``.
-       Each must end with ``BENCH PASS`` and exit 0. The five runs that set
+     - eleven runs of the bench (``stress`` once) on the 1.5 RTL at 1.0 ns and
+       at 1.111 ns in the simulator, with a model of the ICGx4 cell from
+       ``tests/models``, and ``refill_write`` and ``update_drain`` alone on a
+       copy built with ``FTQ_DEPTH`` 16 at both periods. Each must end with
+       ``BENCH PASS`` and exit 0. The five runs that set
        ``CONTROL.l2_disable`` (``resets``, ``random_start``, ``fills``,
        ``ring`` and ``training``) must print their count of L2 lookup reads,
-       and every figure of the workload must equal the row of
-       ``trumpeter_bpu-eco2-base`` in ``runs/signoff.csv`` (40,139 cycles).
+       and at each period every figure of the workload must equal that of the
+       same RTL without the gates (``lp/without_gates.patch``): 40,129 cycles
+       at 1.0 ns and 40,062 at 1.111 ns.
+   * - ``make lp-bench-sim-case``
+     - the workload comparison must fail on a copy of the ungated log with
+       one cycle more
    * - ``make lp-mutants``
      - five mutants of the gates, each killed by the bench runs that its
        patch names (``tests/cases/lp_mutant_*.patch``), which must first pass
@@ -1142,11 +1198,43 @@ which both edge checks kill in ``make lp-mutants``.
        reset) and fails on the unreset queue valid of
        ``tests/cases/reset_x_unreset_valid.patch``
 
-``make lp-bench-sim`` takes 12 s, ``make lp-mutants`` 16 s, ``make
-lp-gate-scan`` 10 s, ``make lp-gate-scan-case`` 40 s and ``make
-lp-reset-check`` 2 s. ``make test`` runs all six, and ``make lp-signoff``
-runs the reset check and the gate scan with its broken case on each final
-netlist.
+``make lp-bench-sim`` takes 25 s, ``make lp-reset-reach`` and its case 9 s
+each, ``make lp-crossing`` and its case about 15 s each. ``make test`` runs
+all of these, and ``make lp-signoff`` runs the four-state reset check, the
+gate scan with its broken case and the reset reach on each final netlist.
+
+Weaknesses of these tests, found while writing them:
+
+* ``refill_write``'s stale beat at t+7 passes on the unmended RTL too, since
+  that beat is written after the refill; it stays in as a round that tells
+  nothing apart.
+* Both new tests run with the queue nearly empty, so their runs at
+  ``FTQ_DEPTH`` 16 and 32 are alike.
+* The bench sees only that the waiting beat is in L1 afterwards, not that it
+  was written in the insert's cycle.
+* ``update_drain``'s limit of 40 cycles and its share of lookup cycles are set
+  from the mended RTL's measured figures (at most 17 cycles low) with room,
+  not from a figure of the specification.
+* The reset reach check looks one cycle deep and takes clock pins, latch
+  enables, macro inputs and output ports as ends. It is conservative, so it
+  could report a miss for a constant it cannot prove; it reported none.
+* The probe of the crossing judges a leak against the registers on either
+  side of the round's edge, runs one seed, and the simulator has no
+  metastability, so no run shows a synchronizer that resolves late.
+* Before the first ``ring_clk`` edge after power-up, the registered copy of
+  the ring reset holds its power-up value, so a round that starts at that
+  edge can carry the registers' power-up content into ``cfg`` until a round
+  in the reset's second to fifth edges carries the reset values. The four
+  handshake rounds of a ring reset near its minimum length also leave the
+  handshake's phase at the reset's end to the flops' power-up state. A
+  build of the bench with a two-state simulator and random initial values
+  (diagnosis only, not part of the project) gave 40,129 or 40,139 workload
+  cycles at 1.0 GHz by seed, and one seed showed a power-up value in ``cfg``
+  for one round during initialization. Every bench run passes either way. A
+  core-side hold of the reset values while the ring is in reset was tried
+  and failed bench runs ``prefetch`` and ``reset_sweep``, since the
+  interface counts the reset's effect from the ``ring_clk`` edge that takes
+  it.
 
 Own mutants
 ~~~~~~~~~~~

@@ -51,6 +51,9 @@ Records:
 - ``power.rst``: the power of 1.4.1 by kind and unit, the macros' accesses
   on the workload, the expected saving of the macros' clock gates, and the
   same for release 1.5
+- ``lp_mends.rst``: the three RTL faults that release 1.5 mends, the tests
+  that fail on the unmended RTL, the variants that failed and the layouts
+  built again
 - ``release_1.5.rst``: the release run of release 1.5, all sixteen runs and
   the four release runs of 1.5
 
@@ -88,4 +91,7 @@ layouts), and ``try-lp-*-ddaed6d`` the first sign-offs of the 1.5 layouts,
 which passed but left one mutant of a gate alive (``power.rst``,
 ``doc/verification.rst``), and ``signoff-lp-*-0257b24`` the sign-offs of the
 same layouts that passed, also with the release bars, in the working
-folder.
+folder. Rows ``lp2-*`` are the flow's final timing of the 1.5 layouts built
+again with the mended RTL, and ``try-lp-mended-*-ca98672`` their first
+sign-offs in the working folder, which failed only the record
+(``lp_mends.rst``).

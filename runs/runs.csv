@@ -96,3 +96,7 @@ signoff-lp-base-0257b24,sign-off,53.9,0.0,7.5,,0,6575.4,40573
 signoff-lp-strip-0257b24,sign-off,84.1,0.0,8.8,,0,6521.1,40057
 signoff-lp-900mhz-base-0257b24,sign-off,164.9,0.0,7.5,,0,6575.4,40573
 signoff-lp-900mhz-strip-0257b24,sign-off,195.1,0.0,8.8,,0,6521.1,40057
+lp2-base,final,61.0,0.0,10.2,,0,,
+lp2-strip,final,54.6,0.0,10.1,,0,,
+try-lp-mended-base-ca98672,sign-off,62.7,0.0,9.5,,0,6573.8,
+try-lp-mended-strip-ca98672,sign-off,51.9,0.0,9.2,,0,6530.7,
