@@ -98,11 +98,14 @@ ifeq ($(LEVEL),eco2)
 PART ?= 1ghz
 CONSTRAINTS := constraints$(if $(filter 900mhz,$(PART)),,/1ghz)
 endif
-# Release 1.5 is also one layout for the two parts; PART=900mhz serves its views
+# Release 1.5 is also one layout for the two parts, built with the grade's
+# constraints whatever the part; PART=900mhz gives its views the 0.9 GHz
+# part's constraints
 ifeq ($(LEVEL),lp)
 PART ?= 1ghz
-CONSTRAINTS := constraints$(if $(filter 900mhz,$(PART)),,/1ghz)
+VIEW_CONSTRAINTS := constraints$(if $(filter 900mhz,$(PART)),,/1ghz)
 endif
+VIEW_CONSTRAINTS ?= $(CONSTRAINTS)
 
 export FLOW_HOME DESIGN PLATFORM_DIR RTL_FILES OUTLINE CONSTRAINTS
 
@@ -496,7 +499,7 @@ VIEW_CORNERS := ss tt ff
 VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/final.v $(VIEWS_DIR)/final.gds \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
   $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
-VIEW_RUN = START=$(FINAL_DIR)/final.odb VIEWS=$(VIEWS_DIR) $(LAYOUT_QUERY) flow/views.tcl
+VIEW_RUN = START=$(FINAL_DIR)/final.odb VIEWS=$(VIEWS_DIR) CONSTRAINTS=$(VIEW_CONSTRAINTS) $(LAYOUT_QUERY) flow/views.tcl
 VIEW_CHECK = LAYOUT_DEF=$(FINAL_DIR)/final.def openroad -no_splash -threads 1 -exit flow/checks/views.tcl
 
 .PHONY: views-all views-case
@@ -546,14 +549,14 @@ $(VIEWS_DIR)/$(DESIGN)_tt.spef $(VIEWS_DIR)/$(DESIGN)_ff.spef: $(VIEWS_DIR)/$(DE
 
 # The timing models come from a copy of the functional constraints without
 # the input driving cells, which the model would count into every arc.
-$(VIEWS_DIR)/func_views.sdc: $(CONSTRAINTS)/func.sdc flow/views_sdc.py | $(VIEWS_DIR)
+$(VIEWS_DIR)/func_views.sdc: $(VIEW_CONSTRAINTS)/func.sdc flow/views_sdc.py | $(VIEWS_DIR)
 	python3 flow/views_sdc.py $< $@
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/func_views.sdc flow/views.tcl
 	VIEW=$* SDC=$(VIEWS_DIR)/func_views.sdc $(VIEW_RUN) > $(VIEWS_DIR)/$*.log 2>&1 \
 	  || { tail -5 $(VIEWS_DIR)/$*.log; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(CONSTRAINTS)/%.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEW_CONSTRAINTS)/%.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) flow/views.tcl
 	VIEW=$* $(VIEW_RUN) > $(VIEWS_DIR)/$*.log 2>&1 || { tail -5 $(VIEWS_DIR)/$*.log; exit 1; }
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(FINAL_DIR)/final.odb flow/views.tcl | $(VIEWS_DIR)
