@@ -198,19 +198,19 @@ trumpeter_bpu-lp-900mhz-base,bench_probe_interval,1
 trumpeter_bpu-lp-900mhz-base,bench_taken_block_interval,2
 trumpeter_bpu-lp-900mhz-base,bench_trained_block_rate_pct,97
 trumpeter_bpu-lp-900mhz-base,bench_training_records_per_100_blocks,72
-trumpeter_bpu-lp-900mhz-base,cell_area_um2,6575.45
+trumpeter_bpu-lp-900mhz-base,cell_area_um2,6573.84
 trumpeter_bpu-lp-900mhz-base,core_area_um2,44403.6
 trumpeter_bpu-lp-900mhz-base,die_area_um2,46293.4
-trumpeter_bpu-lp-900mhz-base,excepted_endpoints,1560
+trumpeter_bpu-lp-900mhz-base,excepted_endpoints,1254
 trumpeter_bpu-lp-900mhz-base,exceptions,16
-trumpeter_bpu-lp-900mhz-base,hold_slack_ns,0.007459
+trumpeter_bpu-lp-900mhz-base,hold_slack_ns,0.009488
 trumpeter_bpu-lp-900mhz-base,max_delays_ns,1.111
 trumpeter_bpu-lp-900mhz-base,period_ns,1.111
-trumpeter_bpu-lp-900mhz-base,power_mw,57.2443
-trumpeter_bpu-lp-900mhz-base,setup_slack_ns,0.164927
-trumpeter_bpu-lp-900mhz-base,synth_cells,25255
-trumpeter_bpu-lp-900mhz-base,timed_endpoints,43226
-trumpeter_bpu-lp-900mhz-base,wire_length_um,488911
+trumpeter_bpu-lp-900mhz-base,power_mw,57.3541
+trumpeter_bpu-lp-900mhz-base,setup_slack_ns,0.173716
+trumpeter_bpu-lp-900mhz-base,synth_cells,25382
+trumpeter_bpu-lp-900mhz-base,timed_endpoints,43364
+trumpeter_bpu-lp-900mhz-base,wire_length_um,484340
 trumpeter_bpu-lp-900mhz-strip,bench_cycles,40053
 trumpeter_bpu-lp-900mhz-strip,bench_hit_block_interval,1
 trumpeter_bpu-lp-900mhz-strip,bench_l2_resume_cycles,4
@@ -218,19 +218,19 @@ trumpeter_bpu-lp-900mhz-strip,bench_probe_interval,1
 trumpeter_bpu-lp-900mhz-strip,bench_taken_block_interval,2
 trumpeter_bpu-lp-900mhz-strip,bench_trained_block_rate_pct,97
 trumpeter_bpu-lp-900mhz-strip,bench_training_records_per_100_blocks,72
-trumpeter_bpu-lp-900mhz-strip,cell_area_um2,6521.08
+trumpeter_bpu-lp-900mhz-strip,cell_area_um2,6530.72
 trumpeter_bpu-lp-900mhz-strip,core_area_um2,39581.8
 trumpeter_bpu-lp-900mhz-strip,die_area_um2,41393.4
-trumpeter_bpu-lp-900mhz-strip,excepted_endpoints,1560
+trumpeter_bpu-lp-900mhz-strip,excepted_endpoints,1254
 trumpeter_bpu-lp-900mhz-strip,exceptions,16
-trumpeter_bpu-lp-900mhz-strip,hold_slack_ns,0.008825
+trumpeter_bpu-lp-900mhz-strip,hold_slack_ns,0.009241
 trumpeter_bpu-lp-900mhz-strip,max_delays_ns,1.111
 trumpeter_bpu-lp-900mhz-strip,period_ns,1.111
-trumpeter_bpu-lp-900mhz-strip,power_mw,57.2008
-trumpeter_bpu-lp-900mhz-strip,setup_slack_ns,0.195086
-trumpeter_bpu-lp-900mhz-strip,synth_cells,25255
-trumpeter_bpu-lp-900mhz-strip,timed_endpoints,43208
-trumpeter_bpu-lp-900mhz-strip,wire_length_um,494914
+trumpeter_bpu-lp-900mhz-strip,power_mw,56.9779
+trumpeter_bpu-lp-900mhz-strip,setup_slack_ns,0.162872
+trumpeter_bpu-lp-900mhz-strip,synth_cells,25382
+trumpeter_bpu-lp-900mhz-strip,timed_endpoints,43352
+trumpeter_bpu-lp-900mhz-strip,wire_length_um,494878
 trumpeter_bpu-lp-base,bench_cycles,40139
 trumpeter_bpu-lp-base,bench_hit_block_interval,1
 trumpeter_bpu-lp-base,bench_l2_resume_cycles,4
@@ -238,19 +238,19 @@ trumpeter_bpu-lp-base,bench_probe_interval,1
 trumpeter_bpu-lp-base,bench_taken_block_interval,2
 trumpeter_bpu-lp-base,bench_trained_block_rate_pct,97
 trumpeter_bpu-lp-base,bench_training_records_per_100_blocks,72
-trumpeter_bpu-lp-base,cell_area_um2,6575.45
+trumpeter_bpu-lp-base,cell_area_um2,6573.84
 trumpeter_bpu-lp-base,core_area_um2,44403.6
 trumpeter_bpu-lp-base,die_area_um2,46293.4
-trumpeter_bpu-lp-base,excepted_endpoints,1560
+trumpeter_bpu-lp-base,excepted_endpoints,1254
 trumpeter_bpu-lp-base,exceptions,16
-trumpeter_bpu-lp-base,hold_slack_ns,0.007459
+trumpeter_bpu-lp-base,hold_slack_ns,0.009488
 trumpeter_bpu-lp-base,max_delays_ns,1
 trumpeter_bpu-lp-base,period_ns,1
-trumpeter_bpu-lp-base,power_mw,63.3252
-trumpeter_bpu-lp-base,setup_slack_ns,0.053927
-trumpeter_bpu-lp-base,synth_cells,25255
-trumpeter_bpu-lp-base,timed_endpoints,43226
-trumpeter_bpu-lp-base,wire_length_um,488911
+trumpeter_bpu-lp-base,power_mw,63.4416
+trumpeter_bpu-lp-base,setup_slack_ns,0.062716
+trumpeter_bpu-lp-base,synth_cells,25382
+trumpeter_bpu-lp-base,timed_endpoints,43364
+trumpeter_bpu-lp-base,wire_length_um,484340
 trumpeter_bpu-lp-strip,bench_cycles,40139
 trumpeter_bpu-lp-strip,bench_hit_block_interval,1
 trumpeter_bpu-lp-strip,bench_l2_resume_cycles,4
@@ -258,19 +258,19 @@ trumpeter_bpu-lp-strip,bench_probe_interval,1
 trumpeter_bpu-lp-strip,bench_taken_block_interval,2
 trumpeter_bpu-lp-strip,bench_trained_block_rate_pct,97
 trumpeter_bpu-lp-strip,bench_training_records_per_100_blocks,72
-trumpeter_bpu-lp-strip,cell_area_um2,6521.08
+trumpeter_bpu-lp-strip,cell_area_um2,6530.72
 trumpeter_bpu-lp-strip,core_area_um2,39581.8
 trumpeter_bpu-lp-strip,die_area_um2,41393.4
-trumpeter_bpu-lp-strip,excepted_endpoints,1560
+trumpeter_bpu-lp-strip,excepted_endpoints,1254
 trumpeter_bpu-lp-strip,exceptions,16
-trumpeter_bpu-lp-strip,hold_slack_ns,0.008825
+trumpeter_bpu-lp-strip,hold_slack_ns,0.009241
 trumpeter_bpu-lp-strip,max_delays_ns,1
 trumpeter_bpu-lp-strip,period_ns,1
-trumpeter_bpu-lp-strip,power_mw,63.276
-trumpeter_bpu-lp-strip,setup_slack_ns,0.084086
-trumpeter_bpu-lp-strip,synth_cells,25255
-trumpeter_bpu-lp-strip,timed_endpoints,43208
-trumpeter_bpu-lp-strip,wire_length_um,494914
+trumpeter_bpu-lp-strip,power_mw,63.0221
+trumpeter_bpu-lp-strip,setup_slack_ns,0.051872
+trumpeter_bpu-lp-strip,synth_cells,25382
+trumpeter_bpu-lp-strip,timed_endpoints,43352
+trumpeter_bpu-lp-strip,wire_length_um,494878
 trumpeter_bpu-spares-base,bench_cycles,40139
 trumpeter_bpu-spares-base,bench_hit_block_interval,1
 trumpeter_bpu-spares-base,bench_l2_resume_cycles,4
