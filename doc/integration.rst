@@ -750,21 +750,23 @@ The die, the signal pins of all four edges and the M9 straps are those of
 1.3 (``make lp-kept-abstract``), so a chip floorplan made for the 1.3 or
 1.4.1 abstract takes the 1.5 abstract unchanged, and the bump plan and feed
 points are the same. 1.5 is a new implementation, so all its masks are new,
-and its spare clusters (101 in the base, 92 in the strip) serve a later
+and its spare clusters (100 in the base, 94 in the strip) serve a later
 metal-only change as 1.3's did. ``make tapeout-database TAPEOUT_LEVEL=lp``
 rebuilds a 1.5 layout and accepts it only if it matches the layout record.
 
-The gates add 16 flops (each gate's copy of its chip enable), which join the
-scan chains by location. The chains therefore differ from 1.3's: in the base
-five chains of 512 flops, fourteen of 511 and the ring chain of 118, in the
-strip fifteen of 511, four of 510 and the ring chain of 118. The tester's
+The gates add 16 flops (each gate's copy of its chip enable), and the mends
+add the arbiter's record of recent BTB writes and the ring node's copy of the
+ring reset and pending write. All join the scan chains by location, so the
+chains differ from 1.3's: in the base twelve chains of 512 flops, seven of
+513 and the ring chain of 131, in the strip eighteen of 512, one of 513 and
+the ring chain of 131. The tester's
 patterns of 1.5 are its own. In scan shift the gates' test enables are
 ``scan_en``, so the macros are clocked on every edge, as in 1.4.1.
 
 The macros' clocks arrive with the flops around them: the layout joins each
 gate to the point of the clock tree that takes the gate's delay (about 60 ps
 at SS) from the tree above it. On the routed layouts each macro's clock lies
-within -32.7 to +18.2 ps (base) and -13.2 to +15.6 ps (strip) of the mean of
+within -16.8 to +22.7 ps (base) and -31.3 to +24.2 ps (strip) of the mean of
 the flops that launch into it at SS (``make macro-clocks``). The chip sees no
 difference at the ports: the port registers' clock and the port budgets are
 as in 1.4.1.
@@ -775,10 +777,10 @@ specification's macro figures, and the static drop at the block's M9 pins:
 ===========  =======  ============  ===========  ===========  ======================
 outline      part     power         drop VDD     drop VSS     1.4.1 power
 ===========  =======  ============  ===========  ===========  ======================
-base         1.0 GHz  63.3 mW       1.54%        1.46%        87.1 mW
-strip        1.0 GHz  63.3 mW       1.42%        2.04%        87.6 mW
-base         0.9 GHz  57.2 mW       1.39%        1.32%        78.6 mW
-strip        0.9 GHz  57.2 mW       1.28%        1.84%        79.0 mW
+base         1.0 GHz  63.4 mW       1.53%        1.45%        87.1 mW
+strip        1.0 GHz  63.0 mW       1.41%        2.04%        87.6 mW
+base         0.9 GHz  57.4 mW       1.38%        1.31%        78.6 mW
+strip        0.9 GHz  57.0 mW       1.27%        1.84%        79.0 mW
 ===========  =======  ============  ===========  ===========  ======================
 
 The saving is that of the kit's macro model, which charges 1.345 pJ at the
@@ -792,13 +794,15 @@ gates*).
 
 One layout of each outline serves both parts, signed off against the 1.0 GHz
 grade's limits (runs ``trumpeter_bpu-lp-base`` and ``-strip``) and the
-0.9 GHz part's (``trumpeter_bpu-lp-900mhz-base`` and ``-strip``). Worst
-setup at SS is +53.9 ps (base) and +84.1 ps (strip) at 1.0 GHz and +164.9
-and +195.1 ps at 0.9 GHz, each from ``be_redirect_valid`` to
-``u_lookup.redirect[18]``. Worst hold is +7.5 ps (base,
-``u_l2_lookup.refill_hold[238]`` into ``u_l1_way3``'s write data) and
-+8.8 ps (strip, ``u_ftq.g_entry[24].entry[47]`` to ``g_entry[28].entry[4]``)
-at FF in both modes. The views of each part are built from the same layout
+0.9 GHz part's (``trumpeter_bpu-lp-900mhz-base`` and ``-strip``). In the
+runs of the working folder on the layouts of commit 7fd74fe (README, section
+Release), worst setup at SS is +62.7 ps (base, ``be_redirect_valid`` to
+``u_lookup.redirect[27]``) and +51.9 ps (strip, to
+``u_lookup.redirect[63]``) at 1.0 GHz, and +173.7 ps (base) and +162.9 ps (strip)at 0.9 GHz. Worst hold
+at 1.0 GHz is +9.5 ps (base, ``u_ftq.g_entry[28].entry[29]`` to
+``g_entry[24].entry[29]``, a scan input) and +9.2 ps (strip,
+``u_ftq.g_entry[24].entry[76]`` to ``g_entry[21].entry[100]``) at FF in
+both modes. The views of each part are built from the same layout
 with that part's constraints:
 
 =========  ========  =================================  ========================================
@@ -812,9 +816,9 @@ part       ``clk``   folder                             command
 
 ``make views`` with no arguments builds both parts of both outlines of 1.5.
 The reset removal figures of 1.5 at SS, TT and FF (see Clocks and resets)
-are, in the base, -22.0, -18.7 and -17.1 ps for ``rst_n`` and -28.8, -22.9
-and -20.9 ps for ``ring_rst_n``, and in the strip -26.8, -20.0 and -14.8 ps
-and -32.8, -24.6 and -22.2 ps (``make reset-removal LEVEL=lp``,
+are, in the base, -57.2, -42.9 and -36.2 ps for ``rst_n`` and -32.5, -23.1
+and -18.4 ps for ``ring_rst_n``, and in the strip -44.4, -38.1 and -33.7 ps
+and -31.1, -25.4 and -24.3 ps (``make reset-removal LEVEL=lp``,
 ``build/lp-OUTLINE/reset_removal.txt``).
 
 Misses still listed

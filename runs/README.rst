@@ -94,4 +94,5 @@ same layouts that passed, also with the release bars, in the working
 folder. Rows ``lp2-*`` are the flow's final timing of the 1.5 layouts built
 again with the mended RTL, and ``try-lp-mended-*-ca98672`` their first
 sign-offs in the working folder, which failed only the record
-(``lp_mends.rst``).
+(``lp_mends.rst``), and ``signoff-lp-*-7fd74fe`` the recorded sign-offs of
+those layouts in the working folder, which passed (``release_1.5.rst``).

@@ -671,6 +671,47 @@ would look for the cause before release.
 Release 1.5
 -----------
 
+Release 1.5 with the mended RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.5 layouts were built again once three RTL faults were mended
+(``lp_mends.rst``). Their sign-off runs in the working folder, on the layouts
+of commit 7fd74fe (``build/signoff/full-lp-*``, ``release_1.5.rst``):
+
+=================================  ==========  ==========  ========  ==========================
+sign-off run                       1.5 mended  1.5 before  1.4.1     workload cycles (sign-off)
+=================================  ==========  ==========  ========  ==========================
+``trumpeter_bpu-lp-base``          63.442 mW   63.325 mW   87.090    40,139
+``trumpeter_bpu-lp-strip``         63.022 mW   63.276 mW   87.570    40,139
+``trumpeter_bpu-lp-900mhz-base``   57.354 mW   57.244 mW   78.601    40,053
+``trumpeter_bpu-lp-900mhz-strip``  56.978 mW   57.201 mW   79.035    40,053
+=================================  ==========  ==========  ========  ==========================
+
+The macros draw 56.928 mW (base) and 56.931 mW (strip) at 1.0 GHz, against
+56.939 mW before the mends. The limits of 1.5 record the workload's cycle
+count and no longer bound it. The project's simulator gives the workload of
+the same mended RTL with and without the macros' clock gates
+(``make lp-bench-sim``, ``lp/without_gates.patch``):
+
+=============  ====================  =======================  ==================
+core clock     with the gates        without the gates        unmended 1.5 RTL
+=============  ====================  =======================  ==================
+1.0 ns         40,129 cycles         40,129 cycles            40,139 cycles
+1.111 ns       40,062 cycles         40,062 cycles            40,053 cycles
+=============  ====================  =======================  ==================
+
+Every other workload figure is equal with and without the gates too, so the
+gates add no cycle. The sign-off's own simulator gives 40,139 cycles at
+1.0 GHz for the mended RTL; builds of the bench with that simulator and
+random initial values (diagnosis only) gave 40,129 or 40,139 by seed, as the
+power-up state decides the handshake's phase after the power-up ring reset
+(*Trumpeter-BPU verification*, section Release 1.5).
+
+The sections below describe the earlier 1.5 layouts, before the mends.
+
+Release 1.5 before the mends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The four sign-off runs of release 1.5 ran in the working folder on the
 layouts of commit ddaed6d, one layout of each outline signed off at both
 clocks, and again on commit 0257b24 with the same layouts, whose figures

@@ -100,3 +100,7 @@ lp2-base,final,61.0,0.0,10.2,,0,,
 lp2-strip,final,54.6,0.0,10.1,,0,,
 try-lp-mended-base-ca98672,sign-off,62.7,0.0,9.5,,0,6573.8,
 try-lp-mended-strip-ca98672,sign-off,51.9,0.0,9.2,,0,6530.7,
+signoff-lp-base-7fd74fe,sign-off,62.7,0.0,9.5,,0,6573.8,40499
+signoff-lp-strip-7fd74fe,sign-off,51.9,0.0,9.2,,0,6530.7,40184
+signoff-lp-900mhz-base-7fd74fe,sign-off,173.7,0.0,9.5,,0,6573.8,40499
+signoff-lp-900mhz-strip-7fd74fe,sign-off,162.9,0.0,9.2,,0,6530.7,40184
