@@ -361,7 +361,8 @@ signoff-quick: final
 # 1.2 and 1.3 that make signoff makes.
 test: bench reset-check ci eco-four-state eco-early grade-bench spares-bench spares-early eco2-bench eco2-mutants \
   eco2-mutants-case lp-bench lp-bench-sim lp-bench-sim-case lp-mutants lp-mutants-case lp-reset-check lp-reset-reach \
-  lp-reset-reach-case lp-crossing lp-crossing-case lp-early lp-gate-scan lp-gate-scan-case
+  lp-reset-reach-case lp-crossing lp-crossing-case lp-survivors lp-survivors-case lp-early lp-gate-scan \
+  lp-gate-scan-case
 
 # The testbench and its mutants, by the sign-off command's function checks
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants

@@ -131,3 +131,6 @@ include lp/power.mk
 # The macros' clock arrivals against their flops, hold into them and the
 # gates' enable checks, in 1.4.1 and 1.5
 include lp/clocks.mk
+
+# Port traces of the sign-off's surviving 1.5 mutants against the clean RTL
+include lp/survivors.mk
