@@ -215,6 +215,10 @@ interface*, section Configuration ring.
    * - age of a status snapshot at a read
      - 12 ``ring_clk``
      - 6 ``ring_clk``
+   * - least age of a status count at a read, from the handshake (no
+       interface bound)
+     - 3 ``ring_clk``, 2 just after a ring reset
+     - 4 ``ring_clk``, 3 just after a ring reset
    * - edge R of a core reset to ``cfg`` reloaded
      - 16 ``clk`` + 3 ``ring_clk``
      - 29.0 ns at 1.0 ns, 28.9 ns at 1.111 ns
@@ -236,7 +240,11 @@ request's synchronizer and the copy. The probe also compares every handshake
 round with the registers on either side of its edge, and none of the 10,574
 rounds at 1.0 ns and 11,046 at 1.111 ns carried a value that the registers
 never held. The age of the snapshot is the testbench's own figure from the
-same runs. The simulator has no metastability, so it never shows the extra
+same runs. So is the least age: a count that a read returns must have been
+counted at least three ``ring_clk`` edges before the read's data byte, since
+the snapshot is taken before the acknowledge crosses its synchronizer, and at
+least two within 12 edges after a ring reset, for the copy at the reset's
+end. The simulator has no metastability, so it never shows the extra
 synchronizer cycle of a round.
 
 Only the ring side of the handshake is reset. The core side (the acknowledge and

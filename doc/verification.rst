@@ -1269,6 +1269,86 @@ Own mutants
        the fault of the sign-off's surviving mutant
      - ``workload``, through the edge checks alone, because no port changes
 
+Surviving mutants of the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's mutant check of the four 1.5 runs on the layouts of commit
+7fd74fe, with the bench as it was before commit 07a701c, left the same four
+mutants alive in every run. ``make lp-survivors`` builds each of them again as
+a patch (``tests/cases/lp_survivor_*.patch``; the trailing edge's is
+``lp_mutant_counter_trailing_edge.patch``) and runs every bench run at 1.0 and
+1.111 ns on it and on the clean RTL. Each log is compared with the clean one
+over the transfers at the ports, the sub-test and figure lines and the
+verdict. Two runs of the clean RTL give identical logs, so nothing is masked.
+A run that can't run, times out or gives no verdict fails the target. ``make
+lp-survivors-case`` must find at the ports a mutant that the sign-off caught
+(an L2 way's write enable decoded from the wrong way): ``ring`` fails, and a
+queue entry's source differs in ``fills`` at 1.0 ns. Both are in ``make
+test`` and take about 90 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 20 42
+
+   * - mutant
+     - change
+     - ports, 22 runs
+     - test, and why the ports show it or not
+   * - 8
+     - ``'l2_load & l2_entry.miss'`` inverted in ``u_lookup.wait_epoch``
+       alone, so the register loads in every cycle but the one that loads a
+       miss
+     - equal in all
+     - ``redirects``, sub-test ``stale_fill_order``, written for the same
+       fault (mutant 7 of 1.0, section Mutants). The register differs from
+       the awaited epoch only in the cycle after a miss is loaded right after
+       a change of epoch, and the redirect that changes the epoch ends that
+       L2 lookup first.
+   * - 17
+     - the first stage of the core side's synchronizer of the ring reset
+       stuck at 0, so the core refreshes its status snapshot in every cycle
+     - differ in 3: the status ages of ``ring`` at 1.0 ns and of
+       ``handshake_resets`` at both periods
+     - A status read must now return a count that the bench saw at least
+       three ``ring_clk`` edges before the read's data byte, two within 12
+       edges after a ring reset (commit 07a701c, in every status read of
+       ``ring`` and ``handshake_resets``). The mutant fails
+       ``handshake_resets`` at 1.0 ns (a count first seen one edge before
+       the read) and at 1.111 ns (two edges, away from a reset). The 1.5 RTL
+       gives three edges near a ring reset and four elsewhere, at both
+       periods (a scratch build that printed every read), and passes with
+       seeds 1 to 3.
+   * - 102
+     - ``u_update.accept`` stuck at 1 as the load condition of the training
+       register alone (control)
+     - equal in all
+     - ``training``'s decoys, written for the same fault (mutant 101 of
+       1.0). The register is read only in the cycle after a transfer, and
+       then holds the transferred record either way.
+   * - 0
+     - ``u_counter_gate2.ce_last`` stuck at 0
+     - equal in all
+     - Every run fails on the gate's own edge check (1,701 errors in
+       ``workload`` at 1.0 ns) and on the check bound into the macro models.
+       The sign-off simulates its mutants from the synthesized RTL, which
+       has neither, and a counter bank's read data after its trailing edge
+       is used by no stage.
+
+The least age follows from the handshake (*Trumpeter-BPU queue, prefetch and
+configuration*, section Crossing between the clocks). The core takes its
+snapshot at the edge at which it toggles the acknowledge. The acknowledge
+crosses a two-flop synchronizer, and the ring side copies the snapshot at the
+edge after that. The data byte's edge takes the copy of an earlier edge. So
+the count read is the count at the last ``ring_clk`` edge before the snapshot
+or at the first edge after it, at least three edges before the data byte. The copy at the second edge after
+a ring reset takes a snapshot that stopped changing within three ``clk``
+cycles of the reset's end, which gives one edge less. Both hold while the
+count changes at most once in a ``ring_clk`` cycle, which the bench's
+redirects every 25 and 35 cycles ensure. The bound is the design's, not the
+interface's. A design with a faster handshake could meet the interface and
+fail it. It stands in for what a simulation without delays cannot show: that
+the snapshot is held still while it crosses.
+
 The switch runs of ``make lp-bench-sim`` on the RTL of commit 905b1f4 counted
 no L2 lookup read while the switch was set:
 
