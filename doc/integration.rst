@@ -795,8 +795,8 @@ gates*).
 One layout of each outline serves both parts, signed off against the 1.0 GHz
 grade's limits (runs ``trumpeter_bpu-lp-base`` and ``-strip``) and the
 0.9 GHz part's (``trumpeter_bpu-lp-900mhz-base`` and ``-strip``). In the
-runs of the working folder on the layouts of commit 7fd74fe (README, section
-Release), worst setup at SS is +62.7 ps (base, ``be_redirect_valid`` to
+runs of the release run of commit d6f7ca6 (README, section Release), worst
+setup at SS is +62.7 ps (base, ``be_redirect_valid`` to
 ``u_lookup.redirect[27]``) and +51.9 ps (strip, to
 ``u_lookup.redirect[63]``) at 1.0 GHz, and +173.7 ps (base) and +162.9 ps (strip)at 0.9 GHz. Worst hold
 at 1.0 GHz is +9.5 ps (base, ``u_ftq.g_entry[28].entry[29]`` to

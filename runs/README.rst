@@ -95,4 +95,6 @@ folder. Rows ``lp2-*`` are the flow's final timing of the 1.5 layouts built
 again with the mended RTL, and ``try-lp-mended-*-ca98672`` their first
 sign-offs in the working folder, which failed only the record
 (``lp_mends.rst``), and ``signoff-lp-*-7fd74fe`` the recorded sign-offs of
-those layouts in the working folder, which passed (``release_1.5.rst``).
+those layouts in the working folder, which passed, and
+``release-lp-*-d6f7ca6`` the release run's sign-offs of release 1.5 in a clean
+clone, which passed (``release_1.5.rst``).

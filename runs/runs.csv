@@ -104,3 +104,7 @@ signoff-lp-base-7fd74fe,sign-off,62.7,0.0,9.5,,0,6573.8,40499
 signoff-lp-strip-7fd74fe,sign-off,51.9,0.0,9.2,,0,6530.7,40184
 signoff-lp-900mhz-base-7fd74fe,sign-off,173.7,0.0,9.5,,0,6573.8,40499
 signoff-lp-900mhz-strip-7fd74fe,sign-off,162.9,0.0,9.2,,0,6530.7,40184
+release-lp-base-d6f7ca6,sign-off,62.7,0.0,9.5,,0,6573.8,40499
+release-lp-strip-d6f7ca6,sign-off,51.9,0.0,9.2,,0,6530.7,40184
+release-lp-900mhz-base-d6f7ca6,sign-off,173.7,0.0,9.5,,0,6573.8,40499
+release-lp-900mhz-strip-d6f7ca6,sign-off,162.9,0.0,9.2,,0,6530.7,40184
